@@ -3,13 +3,14 @@ include flow/common.mk
 include flow/tile.mk
 -include flow/top.mk
 include flow/checks.mk
+include flow/model_vs_flat.mk
+-include flow/handoff.mk
 
 .DEFAULT_GOAL := tile
 
 SIGNOFF := signoff
 
-# Landing checks: model, function and coverage at both levels, the tile through
-# placement, the floorplan targets and each level's early sign-off
+# Landing checks
 .PHONY: ci ci-model ci-function-top ci-function-tile ci-coverage-top ci-coverage-tile ci-early-tile ci-early-top
 
 ci: ci-model ci-function-top ci-function-tile ci-coverage-top ci-coverage-tile ci-tile check-floorplan-tile \
@@ -36,17 +37,31 @@ ci-early-tile: $(TILE_BUILD)/3_place.odb
 ci-early-top: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/picrite_anc.toml --early $< --out $(BUILD)/ci_early_top
 
-# Everything from a clean checkout to both levels' sign-off: the flow to GDS
-# and the hand-off views, the sign-off runs (the tile's first, since the
-# top's reads its report), the IR maps drawn from the top's run, and the
-# project's own checks on the final databases. Every step runs, and any
-# failure fails the target at the end.
+# Both levels from a clean checkout to sign-off
+# The tile's sign-off runs beside the top's flow, and the own checks beside the
+# top's sign-off. Every step runs even after a failure, which fails the target
+# at the end. Sign-off, checks, hand-off and IR maps log under build/logs.
+SIGNOFF_LOGS := $(BUILD)/logs
+CHECK_JOBS := 4
+
 .PHONY: signoff
-signoff: tile-final tile-views-final top-final top-views-final
+signoff: tile-final tile-views-final
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(SIGNOFF) run signoff/anc_tile.toml --out $(BUILD)/signoff_anc_tile || status=1; \
-	$(SIGNOFF) run signoff/picrite_anc.toml --out $(BUILD)/signoff_picrite_anc || status=1; \
-	$(MAKE) ir-maps IR_MAP_RUN=$(BUILD)/signoff_picrite_anc IR_MAP_OUT=$(BUILD)/ir_maps || status=1; \
-	$(MAKE) -k checks CHECK_TILE_DB=$(TILE_BUILD)/6_final.odb CHECK_TOP_DB=$(TOP_BUILD)/6_final.odb XCHECK_DESIGN=netlist \
-	  || status=1; \
+	$(SIGNOFF) run signoff/anc_tile.toml --out $(BUILD)/signoff_anc_tile > $(SIGNOFF_LOGS)/signoff_anc_tile.log 2>&1 & \
+	tile_signoff=$$!; \
+	$(MAKE) top-final top-views-final || status=1; \
+	wait $$tile_signoff || status=1; \
+	tail -1 $(SIGNOFF_LOGS)/signoff_anc_tile.log; \
+	$(SIGNOFF) run signoff/picrite_anc.toml --out $(BUILD)/signoff_picrite_anc > $(SIGNOFF_LOGS)/signoff_picrite_anc.log 2>&1 & \
+	top_signoff=$$!; \
+	$(MAKE) -k -j$(CHECK_JOBS) checks CHECK_TILE_DB=$(TILE_BUILD)/6_final.odb CHECK_TOP_DB=$(TOP_BUILD)/6_final.odb \
+	  XCHECK_DESIGN=netlist > $(SIGNOFF_LOGS)/checks.log 2>&1 || status=1; \
+	grep -h '^PASS\|^FAIL\|failed' $(SIGNOFF_LOGS)/checks.log; \
+	$(MAKE) handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_LOGS)/handoff.log; \
+	wait $$top_signoff || status=1; \
+	tail -1 $(SIGNOFF_LOGS)/signoff_picrite_anc.log; \
+	$(MAKE) ir-maps IR_MAP_OUT=$(BUILD)/ir_maps > $(SIGNOFF_LOGS)/ir_maps.log 2>&1 || status=1; \
+	grep -h 'worst\|FAIL' $(SIGNOFF_LOGS)/ir_maps.log; \
 	exit $$status

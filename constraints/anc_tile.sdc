@@ -30,7 +30,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# In the top, clk_smp comes from the tile's clock gate, an ICGx2 or larger
+# placed beside this pin, whose own clock input sees a tree leaf slew of at
+# most 60 ps at SS. Modelling that gate here gives the tile the clock slew
+# that it sees in the top.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell ICGx2_ASAP7_75t_R -from_pin CLK -pin GCLK \
+  -input_transition_rise 60 -input_transition_fall 60 [get_ports clk_smp]
 set_load 10 [all_outputs]
 
 # Port budgets, counted from the mean clock arrival at the registers

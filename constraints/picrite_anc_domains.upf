@@ -12,11 +12,13 @@ create_power_domain PD_NB -elements {g_tile[0].u_tile g_tile[1].u_tile g_tile[2]
 # Isolation
 # The clamps are instantiated in the RTL (anc_iso_clamp, an AND2 on VDD_AON,
 # instances g_tile*.g_clamp*.u_clamp.u_and). Timing repair may change their
-# threshold flavour, so all three are listed.
+# size and threshold flavour, so every AND2 the repair can choose is listed.
 set_isolation ISO_NB -domain PD_NB -applies_to outputs -clamp_value 0 \
   -isolation_signal clamp_pass -isolation_sense low -location parent
 use_interface_cell ISO_NB_CELLS -strategy ISO_NB -domain PD_NB \
-  -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL}
+  -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+    AND2x4_ASAP7_75t_R AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL
+    AND2x6_ASAP7_75t_R AND2x6_ASAP7_75t_L AND2x6_ASAP7_75t_SL}
 
 # Both rails run at the same voltage, so no level shifters
 set_level_shifter NO_SHIFT -domain PD_NB -applies_to both -rule both -location parent -no_shift

@@ -1,13 +1,16 @@
 Picrite-ANC design review
 =========================
 
-The plan was reviewed before design work against the requirements, by
-working concrete cases through it: area and pins against the floorplan,
-timing budgets across boundaries and corners, the clock and power plans,
-and the design's own hazards. A second round worked more cases through the
-power sequencing, the crossing and the isolation timing. Each row gives the
-failing case as found, its severity, the fix now in the specification, and
-the test or run that covers it. Testbench runs are named by their plusargs.
+Before design work started, the plan was held against the requirements
+by working concrete cases through it. The first round covered area and
+pins against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. A second round
+worked more cases through the power sequencing, the crossing and the
+isolation timing.
+
+Each row gives the failing case as it was found, its severity, the fix
+that the specification now carries, and the test or run that covers it.
+Testbench runs are named by their plusargs.
 
 First round
 -----------
@@ -33,8 +36,8 @@ First round
        are on the ungated branch. A disabled notch's share is forced to
        zero. Each gate stays open for 4 cycles after the last disable and
        while the tile reset is asserted.
-     - ``test=idle`` (disable mid-stream, re-enable after the gate closed);
-       ``test=resets``
+     - ``test=idle`` (disable mid-stream, re-enable after the gate closed)
+       and ``test=resets``
    * - R2
      - ``iso_en`` and the ``pwr_nb_on`` register sit in a scan chain, so a
        shift pattern closes every clamp half the time and toggles the
@@ -43,7 +46,7 @@ First round
      - Clamps pass while ``test_mode`` is high, and ``pwr_nb_on`` is its
        register ORed with ``test_mode``. The shift mode holds both by case
        analysis.
-     - scan shift simulation through every chain (first full pass);
+     - scan shift simulation through every chain (first full pass) and the
        isolation netlist check
    * - R3
      - ``rst_smp_n`` asserted between request and acknowledge leaves the
@@ -61,7 +64,7 @@ First round
        twice the carrier.
      - high
      - Word 1 of each record holds ``PHASE[31:4]``. Restore advances each
-       phase by the cycles that passed (see the second round, case 1).
+       phase by the cycles that passed (see item S1).
      - ``test=power_cycle``
    * - R5
      - One flop added between the error stage and the tiles shifts the
@@ -79,24 +82,25 @@ First round
      - Rounding saturates to plus or minus 2047 and the tile sum saturates
        at 16 bits.
      - ``test=saturation`` (one share driven to both weight limits, which
-       the tile sum saturates); model unit tests (two-notch tile sum). The
-       block is built with one notch per tile, so no two notches share a
-       tile sum in the RTL as built.
+       the tile sum saturates) and the model unit tests (two-notch tile
+       sum). The block is built with one notch per tile, so no two notches
+       share a tile sum in the RTL as built.
    * - R7
      - One VDD_NB bump per tile in a 140 um die gives about 3.1% of drop at
        1.25 times peak power for the top alone, against its share.
      - high
-     - Split of 0.5% tile and 1.9% top at workload power; bumps modelled by
-       their pad footprint on wide M9 straps; M8 and M9 for power only; an
-       early grid study before the die is fixed.
-     - early IR study record; ``signoff`` ir at both levels
+     - The drop is split into 0.5% for the tile and 1.9% for the top at
+       workload power. Bumps are modelled by their pad footprint on wide M9
+       straps, M8 and M9 carry power only, and an early grid study is run
+       before the die is fixed.
+     - early IR study record, and ``signoff`` ir at both levels
    * - R8
      - In a 25 um spine the SRAM's pin edge faces only 8.3 um of room for
        about 375 hold buffers and the traffic past the macro.
      - medium
      - Spine about 35 um, SRAM 3 to 4 um from one tile column with its pins
        toward the spine logic.
-     - top placement and global route; hold at the SRAM pins
+     - top placement and global route, and hold at the SRAM pins
 
 Second round
 ------------
@@ -133,7 +137,7 @@ Second round
      - A valid bit per context, cleared by reset, by MBIST start and by an
        AHB write into the context. Restore is skipped without it. MBIST
        and save or restore refuse to overlap.
-     - ``test=power_cycle`` (no valid context); ``test=mbist``
+     - ``test=power_cycle`` (no valid context) and ``test=mbist``
    * - S4
      - The path from ``iso_en`` through 800 clamps to the pair registers is
        untimed in every mode, though isolation is released with estimates
@@ -143,12 +147,13 @@ Second round
        are timed. It is one register.
      - functional-mode timing at both corners
    * - S5
-     - The assertion of one domain's reset enters the other, running
-       domain unsynchronized and can leave the AHB response malformed.
+     - The assertion of one domain's reset enters the other domain
+       unsynchronized while that domain runs, and can leave the AHB
+       response malformed.
      - medium
      - Both assertion and release of each reset state pass through two
        flops, and the minimum reset lengths include that passage.
-     - ``test=resets``; crossings check
+     - ``test=resets`` and the crossings check
    * - S6
      - The LO delay is a tile register, so a power cycle returns it to 6
        after layout has needed 7, inverting the gradient at 500 MHz.

@@ -1,11 +1,13 @@
 Picrite-ANC interface
 =====================
 
-This document gives what is seen at the ports and registers of the two
-hardened levels, ``picrite_anc`` (the top, on VDD_AON) and ``anc_tile``
-(eight copies, on VDD_NB). The arithmetic behind the sample path is in the
-specification (Picrite-ANC plan, section "Notch datapath"). Every number
-here is what the testbench checks.
+Picrite-ANC has two hardened levels. The top ``picrite_anc`` sits on
+VDD_AON and holds eight copies of the tile ``anc_tile``, which sit on the
+switchable rail VDD_NB. The chip sees the top's ports and, over AHB, its
+registers, and the top reaches the tiles over a tile register bus of its
+own. Every number given below is checked by the testbench. The arithmetic
+behind the sample path is in the Picrite-ANC plan, section "Notch
+datapath".
 
 All buses are little-endian packed vectors. Sample ``k`` of a four-sample
 group sits in bits ``[12k+11:12k]`` and sample 0 is the oldest.
@@ -15,10 +17,10 @@ Top ports
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 10 60
+   :widths: 22 10 10 58
 
    * - Port
-     - Dir
+     - Direction
      - Clock
      - Function
    * - ``clk_smp``
@@ -163,7 +165,7 @@ no effect while the tiles are not ON, and the arm is dropped when they
 leave ON.
 
 The LO pipeline still carries phases from before the clear for a few
-cycles, so the sync also freezes adaptation: the top's ``hold`` output to
+cycles, so the sync also freezes adaptation. The top's ``hold`` output to
 the tiles is high after edges ``c0+1`` to ``c0+20`` (20 cycles), whatever
 ``CTRL.HOLD`` says. The first error group that can adapt is therefore the
 one captured at edge ``c0+20``. The controller issues the tile bus write
@@ -207,6 +209,11 @@ with a valid context the clamps open after edge ``g+691``. The first output
 group corrected by a restored notch leaves at edge ``g+695``, after
 ``pair_q``, ``sum_q``, ``err_q`` and ``smp_out_q``.
 
+An SRAM word is 64 bits wide and the SRAM has no write mask. A write to the
+low half stores the data in a holding register and does not touch the
+SRAM. A write to the high half writes the holding register and the new
+high half to the word together. A read of either half reads the word.
+
 Accesses that meet a busy or powered-down resource have these outcomes.
 
 .. list-table::
@@ -249,11 +256,6 @@ Accesses that meet a busy or powered-down resource have these outcomes.
        reset in the ``hclk`` domain
      - Served normally
 
-An SRAM word is 64 bits wide and the SRAM has no write mask. A write to the
-low half stores the data in a holding register and does not touch the
-SRAM. A write to the high half writes the holding register and the new
-high half to the word together. A read of either half reads the word.
-
 Tile ports
 ----------
 
@@ -263,10 +265,10 @@ tile's ports take a whole cycle between a top register and a tile register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 68
+   :widths: 24 10 66
 
    * - Port
-     - Dir
+     - Direction
      - Function
    * - ``clk_smp``
      - in
@@ -358,7 +360,8 @@ and ignore writes. Every register resets to 0 on tile ``rst_n``.
    * - 0x7
      - ``LO_DELAY``
      - RW
-     - [1:0], LO delay of every notch in the tile is 6 + this value.
+     - [1:0] sets the LO delay of every notch in the tile to 6 + this
+       value.
 
 SRAM map
 --------

@@ -289,6 +289,43 @@ Clocks and resets
      - as above
      - scan chains, one clock domain per chain
 
+Each level is timed in its own modes. A mode's SDC names the mode and
+reads the level's common constraints, which hold the test controls by case
+analysis. The tile has only func and shift, because in tiles_off its rail
+is off and the top times the clamps that hold the tile outputs low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Clocks (period)
+     - Case analysis
+   * - ``anc_tile``
+     - func
+     - ``clk_smp`` (1.0 ns)
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``anc_tile``
+     - shift
+     - ``clk_smp`` (10 ns)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``picrite_anc``
+     - func
+     - ``clk_smp`` (1.0 ns), ``hclk`` (2.5 ns)
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``picrite_anc``
+     - shift
+     - ``clk_smp`` (10 ns), ``hclk`` (10 ns)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``picrite_anc``
+     - tiles_off
+     - ``clk_smp`` (1.0 ns), ``hclk`` (2.5 ns)
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``pass`` = 0 on all 800 clamps
+
+Read alone, the common constraints give the flow's own mode, which holds
+neither ``scan_en`` nor ``test_mode``, so that the flow repairs the shift
+paths as well.
+
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. The flops behind it use synchronous reset,
 since the kit's scan flops have no asynchronous reset.
@@ -487,13 +524,69 @@ and VSS alternating, and one over the spine with VDD_AON and VSS
 alternating. Each bump is modelled by its 16 um pad footprint on the M9
 straps.
 
+Clock tree
+----------
+
+Each tile's clock comes from its own clock gate in the spine
+(``g_tile[i].u_icg``), which the context controller stops while the tiles
+are off. The flow places every gate beside its tile's ``clk_smp`` pin, just
+outside the tile's halo, so that it drives only a few um of wire and the
+pin's 5.9 fF. It then sizes the gate until the slew at the tile pin is at
+most 45 ps at SS.
+
+That budget comes from the tile's own constraints. They model the tile's
+clock port as driven by an ICGx2 whose clock input sees a 60 ps
+transition, the top's leaf slew at SS, which gives 41 to 49 ps at the port
+of the routed tile. A 45 ps budget at the top therefore keeps the tile's
+clock no slower than the one it was closed with. The top's clock report
+(``4_cts_arrival.rpt`` and its later copies) shows the slew and arrival at
+every tile's clock pin against the budget, at SS and FF.
+
+The tree builder balances the gates against the top's registers through
+the insertion delay in the tile's timing model (about 230 ps at SS and
+130 ps at FF), but with the gates beside the pins it still left some
+tiles' registers over 20 ps early. The flow therefore delays each gate's
+clock input with BUFx2 cells until the tile's registers (pin arrival plus
+the model's insertion) are no more than 10 ps ahead of the mean of the
+top's registers at SS. The buffers and the tile's tree scale differently
+with the corner, so at FF the tiles stay up to 20 ps early. Both corners
+are timed with the tile's models, so the top's repair sees that offset. On
+the routed top every gate is an ICGx3 with 37 to 40 ps at its tile's pin at
+SS, and the tiles' registers lie between 13 ps early and 18 ps late at SS
+(the closure record in ``runs/``).
+
+Hold inside the tile is closed with a margin of 15 ps. 8 ps serve the tile
+alone, as in the top. The other 7 ps cover the difference between the tile
+alone and the tile in the top: before the gates were placed and balanced,
+flat timing at FF read the tile's internal hold as +0.3 ps against +6.6 ps
+alone (commit ``65ca8f0``).
+
+Sign-off counts every port budget from the register nearest the mean
+clock arrival of the level's registers. Timed hierarchically, with the
+tiles as models, those are the top's own 1,280 registers. Timed flat, the
+tiles' 8,608 registers join them and outweigh them, so the reference moves
+by the tiles' mean offset. Before the tile clocks were balanced it moved
+28 ps earlier at FF, and the ADC inputs missed hold flat by 13.8 ps while
+they held by 5.9 ps hierarchically. With the tile clocks balanced the
+flat reference lies about 22 ps before the top's mean at FF. The top's
+flow repairs input hold with a margin of 30 ps, and its ECO with 20 ps, so
+that the inputs hold against both references with the 450 ps input budget
+unchanged.
+
 Budgets
 -------
 
 Static IR drop is limited to 3% at 1.25 times the peak workload power.
 Drop is linear in current, so that is 2.4% at the workload's own power. The
 drops of the two levels add, and we give the tile 0.5% and the top 1.9%.
-VSS is held to the same limits. The SRAM is counted at 3 mW.
+VSS is held to the same limits. The SRAM is counted at 3 mW, which is
+3.75 mW at 1.25 times the workload power. The IR check of sign-off counts
+it more severely. It adds the 3 mW of ``macro_mw`` in the top's limits to
+the SRAM's own Liberty power at the workload (2.82 mW at TT in the top's
+sign-off run, ``build/signoff_picrite_anc``), which gives 5.82 mW, and it
+applies no factor of its own, because the shares above already hold the
+1.25. Scaled to 1.25 times, the SRAM is judged at 7.27 mW against the
+specification's 3.75 mW.
 
 Tile port budgets follow from the top paths that meet each port. Both ends
 are flops, and the top's share of the cycle includes its tree to eight
@@ -517,6 +610,10 @@ tiles and the clamps.
    * - ``reg_rdata``
      - clamp, OR of eight tiles, capture register
      - output 0.50
+
+The scan and test ports of the tile have 0.50 ns each way. The tile keeps
+these budgets in shift, where they leave it over 9 ns of the 10 ns clock,
+while the top's ports have 2.5 ns each way there.
 
 Other budgets are the specification's limits: SLVT at most 25% of cells at
 each level, idle standard-cell power with all notches disabled at most 15%

@@ -22,11 +22,12 @@ CHECK_TILE_INPUTS := rst_n hold reg_sel err_valid
   check-scan-shift check-scan-tile check-scan-top check-xreset check-iso-x \
   checks-bad-isolation checks-bad-vt-share checks-bad-scan-shift checks-bad-xreset checks-bad-iso-x
 
-checks: check-isolation check-vt-share check-scan-shift check-xreset check-iso-x check-upf check-flat-timing check-idle-power
+checks: check-isolation check-vt-share check-scan-shift check-xreset check-iso-x check-upf check-upf-supply check-flat-timing \
+  check-idle-power model-vs-flat
 
 # Each checks-bad-* target feeds its check a broken input and passes only when the check fails on it
 checks-bad: checks-bad-isolation checks-bad-vt-share checks-bad-scan-shift checks-bad-xreset checks-bad-iso-x checks-bad-upf \
-  checks-bad-flat-timing checks-bad-idle-power
+  checks-bad-upf-supply checks-bad-flat-timing checks-bad-idle-power checks-bad-handoff checks-bad-model-vs-flat
 
 # A simulation passes on a PASS line with no FAIL line, within the time limit.
 # $(1): log, $(2): vvp image, $(3): plusargs
@@ -219,14 +220,18 @@ checks-bad-upf: $(CHECKS)/bad/upf/picrite_anc_domains.upf $(SS_LIBS)
 	$(call expect_failure,$(call check_upf,$(CHECK_TOP_DB),$(CHECKS)/bad/upf/picrite_anc_domains.upf),$(CHECKS)/bad/upf/element.log,element g_tile\[7\]\.u_tiles of PD_NB matches no instance)
 	$(call expect_failure,$(call check_upf,$(CHECKS)/bad/upf/clamp_supply.odb,$(CHECK_UPF)),$(CHECKS)/bad/upf/clamp_supply.log,clamp g_tile\[3\]\.g_clamp\[17\]\.u_clamp\.u_and has VDD on VDD_NB)
 
-# IR maps of each rail, drawn from the top's sign-off run
+# IR maps of each rail, drawn from each level's sign-off run
+# The top's maps mark its bump feed points. The tile is fed over its whole M6
+# grid, so its maps have none.
 IR_MAP_RUN ?= $(BUILD)/signoff_picrite_anc
+IR_MAP_TILE_RUN ?= $(BUILD)/signoff_anc_tile
 IR_MAP_OUT ?= runs
 IR_MAP_CONFIG ?= signoff/picrite_anc.toml
 
 .PHONY: ir-maps
 ir-maps:
 	$(OPENROAD_PY) scripts/ir_map.py $(IR_MAP_RUN) $(IR_MAP_OUT) --config $(IR_MAP_CONFIG)
+	$(OPENROAD_PY) scripts/ir_map.py $(IR_MAP_TILE_RUN) $(IR_MAP_OUT) --nets VDD VSS --scale 6
 
 # Flat timing of the top with the routed tiles as logic, one mode and corner a
 # session, so make -j3 runs the modes of a corner side by side
@@ -271,7 +276,7 @@ check-flat-timing: $(addprefix $(FLAT)/,$(FLAT_RUNS:=.status))
 	  [ -z "$$failed" ] || { echo "flat timing failed: $$failed"; exit 1; }
 
 # Broken inputs: a file missing, a tile netlist without the tile, the SPEF of
-# g_tile[7] left out, and clk_smp tightened to 700 ps
+# g_tile[7] left out, clk_smp tightened to 700 ps, and a 20 ps slew limit
 FLAT_BAD := $(FLAT)/bad
 FLAT_SEVEN_TILES := $(foreach tile,0 1 2 3 4 5 6,g_tile[$(tile)].u_tile)
 
@@ -279,10 +284,12 @@ checks-bad-flat-timing: $(SS_LIBS)
 	@mkdir -p $(FLAT_BAD)
 	printf 'module unused_stub (a);\n  input a;\nendmodule\n' > $(FLAT_BAD)/no_tile.v
 	printf 'create_clock -name clk_smp -period 700 [get_ports clk_smp]\n' > $(FLAT_BAD)/tight_clock.sdc
+	printf 'set_max_transition 20 [current_design]\n' > $(FLAT_BAD)/tight_slew.sdc
 	$(call expect_failure,$(call flat_timing,func,ss,$(FLAT_BAD)/missing,TOP_SPEF=$(FLAT_BAD)/none.spef),$(FLAT_BAD)/missing.log,FAIL input: missing)
 	$(call expect_failure,$(call flat_timing,func,ss,$(FLAT_BAD)/unlinked,TILE_NETLIST=$(FLAT_BAD)/no_tile.v),$(FLAT_BAD)/unlinked.log,FAIL link)
 	$(call expect_failure,$(call flat_timing,func,ss,$(FLAT_BAD)/spef,TILE_SPEF_PATHS="$(FLAT_SEVEN_TILES)"),$(FLAT_BAD)/spef.log,drivers without parasitics)
 	$(call expect_failure,$(call flat_timing,func,ss,$(FLAT_BAD)/clock,SDC_OVERRIDE=$(FLAT_BAD)/tight_clock.sdc),$(FLAT_BAD)/clock.log,setup WNS)
+	$(call expect_failure,$(call flat_timing,func,ss,$(FLAT_BAD)/slew,SDC_OVERRIDE=$(FLAT_BAD)/tight_slew.sdc),$(FLAT_BAD)/slew.log,FAIL slew)
 
 # Idle against full-load standard-cell power over both levels, from gate-level
 # activity of the bench's workload and idle runs

@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PYTHON_EXE ?= python3
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
-THREADS := 4
+# Pinned, since a run repeats exactly only at the same thread count
+THREADS := 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -exit
 YOSYS := yosys -q

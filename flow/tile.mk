@@ -82,7 +82,7 @@ $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/.stamp/floorplan
 # Placement: global, scan stitch, port buffers and repair, detailed
 $(TILE_BUILD)/.stamp/place: $(TILE_BUILD)/2_floorplan.odb FORCE
 	$(call hash_stamp,$(TILE_BUILD)/2_floorplan.odb flow/scan_swap.py flow/tile/setup.tcl \
-	  flow/tile/place_global.tcl flow/tile/place.tcl flow/tile/vt_share.tcl $(TILE_SDC),$(TILE_SETTINGS))
+	  flow/tile/place_global.tcl flow/tile/place.tcl flow/vt_share.tcl $(TILE_SDC),$(TILE_SETTINGS))
 
 $(TILE_BUILD)/3_2_scan.odb: $(TILE_BUILD)/.stamp/place
 	$(TILE_ENV) STAGE_IN=$(TILE_BUILD)/2_floorplan.odb STAGE_OUT=$(TILE_BUILD)/3_1_global.odb \
@@ -114,9 +114,9 @@ tile-counts:
 clean-tile:
 	rm -rf $(TILE_BUILD) $(BUILD)/$(TILE)_notches2
 
-# Landing checks through global placement, against the flow SDC and each mode.
+# Landing checks through global placement, against the flow SDC and each mode
 # In shift, OpenSTA stops the clock at every gate whose SE is held high, so the
-# gated registers read as unclocked there; that mode is checked for names only.
+# gated registers read as unclocked there. That mode is checked for names only.
 tile_ci_check = $(TILE_ENV) STAGE_IN=$< CHECK_SDC=$(1) CHECK_ENDPOINTS=$(2) \
   $(OPENROAD) -log $(TILE_LOG)/ci_$(notdir $(1:.sdc=)).log flow/tile/ci_check.tcl > /dev/null \
   || { grep '^FAIL' $(TILE_LOG)/ci_$(notdir $(1:.sdc=)).log; exit 1; }; tail -1 $(TILE_LOG)/ci_$(notdir $(1:.sdc=)).log
@@ -141,17 +141,22 @@ TILE_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 TILE_CTS_CLUSTER_SIZE := 16
 TILE_CTS_CLUSTER_DIAMETER := 12
 TILE_SETUP_MARGIN := 5
-TILE_HOLD_MARGIN := 8
+# 8 ps for the tile alone and 7 ps for the tile in the top, where flat
+# timing read its hold that much lower
+TILE_HOLD_MARGIN := 15
 TILE_ROUTE_SETUP_LIMIT := 10
+# SLVT is near its cap after placement, so repair after the tree does without it
+TILE_REPAIR_DONT_USE := *_ASAP7_75t_SL
 TILE_ROUTE_HOLD_LIMIT := 2
 TILE_FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 TILE_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 TILE_LATE_SETTINGS = $(TILE_SETTINGS) CTS=$(TILE_CTS_BUFFERS)/$(TILE_CTS_ROOT_BUFFER)/$(TILE_CTS_CLUSTER_SIZE)/$(TILE_CTS_CLUSTER_DIAMETER) \
-  MARGINS=$(TILE_SETUP_MARGIN)/$(TILE_HOLD_MARGIN) FILL=$(TILE_FILL_CELLS)
+  MARGINS=$(TILE_SETUP_MARGIN)/$(TILE_HOLD_MARGIN) REPAIR_DONT_USE=$(TILE_REPAIR_DONT_USE) FILL=$(TILE_FILL_CELLS)
 
-TILE_LATE_ENV = $(TILE_ENV) SLOW_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" \
+TILE_LATE_ENV = $(TILE_ENV) SLOW_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" SLOW_MACRO_LIBS= FAST_MACRO_LIBS= \
+  CLOCK_REPORT=flow/tile/clock_report.tcl REPAIR_DONT_USE="$(TILE_REPAIR_DONT_USE)" \
   CTS_BUFFERS="$(TILE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TILE_CTS_ROOT_BUFFER) \
   CTS_CLUSTER_SIZE=$(TILE_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TILE_CTS_CLUSTER_DIAMETER) \
   SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) FILL_CELLS="$(TILE_FILL_CELLS)"
@@ -161,33 +166,33 @@ TILE_LATE_ENV = $(TILE_ENV) SLOW_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" \
 tile-cts: $(TILE_BUILD)/4_cts.odb
 
 $(TILE_BUILD)/.stamp/cts: $(TILE_BUILD)/3_place.odb $(SS_LIBS) $(FF_LIBS) FORCE
-	$(call hash_stamp,$(TILE_BUILD)/3_place.odb flow/tile/corners.tcl flow/tile/vt_share.tcl flow/tile/clock_report.tcl flow/tile/cts.tcl \
+	$(call hash_stamp,$(TILE_BUILD)/3_place.odb flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/stage_report.tcl flow/tile/clock_report.tcl flow/cts.tcl \
 	  $(TILE_SDC) $(SS_LIBS) $(FF_LIBS),$(TILE_LATE_SETTINGS))
 
 $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/.stamp/cts
 	$(TILE_LATE_ENV) STAGE_IN=$(TILE_BUILD)/3_place.odb STAGE_OUT=$@ \
-	$(OPENROAD) -log $(TILE_LOG)/4_cts.log flow/tile/cts.tcl
+	$(OPENROAD) -log $(TILE_LOG)/4_cts.log flow/cts.tcl
 	@cat $(TILE_BUILD)/reports/4_cts.rpt | head -3
 
 tile-route: $(TILE_BUILD)/5_route.odb
 
 $(TILE_BUILD)/.stamp/global_route: $(TILE_BUILD)/4_cts.odb FORCE
-	$(call hash_stamp,$(TILE_BUILD)/4_cts.odb flow/tile/corners.tcl flow/tile/vt_share.tcl flow/tile/clock_report.tcl \
-	  flow/tile/global_route.tcl $(TILE_SDC),$(TILE_LATE_SETTINGS) LIMITS=$(TILE_ROUTE_SETUP_LIMIT)/$(TILE_ROUTE_HOLD_LIMIT))
+	$(call hash_stamp,$(TILE_BUILD)/4_cts.odb flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/stage_report.tcl flow/tile/clock_report.tcl \
+	  flow/global_route.tcl $(TILE_SDC),$(TILE_LATE_SETTINGS) LIMITS=$(TILE_ROUTE_SETUP_LIMIT)/$(TILE_ROUTE_HOLD_LIMIT))
 
 $(TILE_BUILD)/5_1_global_route.odb: $(TILE_BUILD)/.stamp/global_route
 	$(TILE_LATE_ENV) ROUTE_SETUP_LIMIT=$(TILE_ROUTE_SETUP_LIMIT) ROUTE_HOLD_LIMIT=$(TILE_ROUTE_HOLD_LIMIT) \
 	STAGE_IN=$(TILE_BUILD)/4_cts.odb STAGE_OUT=$@ \
-	$(OPENROAD) -log $(TILE_LOG)/5_1_global_route.log flow/tile/global_route.tcl
+	$(OPENROAD) -log $(TILE_LOG)/5_1_global_route.log flow/global_route.tcl
 	@cat $(TILE_BUILD)/reports/5_1_global_route_overflow.rpt
 	@head -3 $(TILE_BUILD)/reports/5_1_global_route.rpt
 
 $(TILE_BUILD)/.stamp/route: $(TILE_BUILD)/5_1_global_route.odb FORCE
-	$(call hash_stamp,$(TILE_BUILD)/5_1_global_route.odb flow/tile/corners.tcl flow/tile/route.tcl,$(TILE_LATE_SETTINGS))
+	$(call hash_stamp,$(TILE_BUILD)/5_1_global_route.odb flow/corners.tcl flow/vt_share.tcl flow/route.tcl,$(TILE_LATE_SETTINGS))
 
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/.stamp/route
 	$(TILE_LATE_ENV) STAGE_IN=$(TILE_BUILD)/5_1_global_route.odb STAGE_OUT=$@ \
-	$(OPENROAD) -log $(TILE_LOG)/5_2_route.log flow/tile/route.tcl
+	$(OPENROAD) -log $(TILE_LOG)/5_2_route.log flow/route.tcl
 
 # Final layout: fill, netlist, GDS
 TILE_FINAL_VIEWS := $(TILE_BUILD)/views/final
@@ -197,7 +202,7 @@ tile-final: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/final.png \
   $(foreach mode,$(TILE_MODES),$(foreach corner,ss tt ff,$(TILE_BUILD)/reports/6_final_$(mode)_$(corner).rpt))
 
 $(TILE_BUILD)/.stamp/final: $(TILE_BUILD)/5_route.odb FORCE
-	$(call hash_stamp,$(TILE_BUILD)/5_route.odb flow/tile/corners.tcl flow/tile/vt_share.tcl flow/tile/final.tcl,$(TILE_LATE_SETTINGS))
+	$(call hash_stamp,$(TILE_BUILD)/5_route.odb flow/corners.tcl flow/vt_share.tcl flow/tile/final.tcl,$(TILE_LATE_SETTINGS))
 
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/.stamp/final
 	$(TILE_LATE_ENV) STAGE_IN=$(TILE_BUILD)/5_route.odb STAGE_OUT=$@ \
@@ -225,8 +230,12 @@ $(TILE_BUILD)/final.png: $(TILE_BUILD)/6_final.odb flow/tile/image.py
 # it extracts the parasitics that the others read
 tile-views-final: $(TILE_FINAL_VIEWS)/$(TILE).lef
 
+# Slew limit on the data inputs of the timing models (ps)
+TILE_INPUT_SLEW_LIMIT := 250
+
 $(TILE_FINAL_VIEWS)/.stamp: $(TILE_BUILD)/6_final.odb FORCE
-	$(call hash_stamp,$(TILE_BUILD)/6_final.odb flow/tile/views.tcl $(TILE_SDC),$(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(RCX_RULES))
+	$(call hash_stamp,$(TILE_BUILD)/6_final.odb flow/tile/views.tcl flow/view_header.tcl $(TILE_SDC),$(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(RCX_RULES) \
+	  $(TILE_INPUT_SLEW_LIMIT))
 
 $(TILE_FINAL_VIEWS)/$(TILE).lef $(TILE_FINAL_VIEWS)/$(TILE).v $(TILE_FINAL_VIEWS)/$(TILE).spef \
   $(foreach corner,ss tt ff,$(TILE_FINAL_VIEWS)/$(TILE)_$(corner).lib) &: $(TILE_FINAL_VIEWS)/.stamp $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
@@ -234,7 +243,7 @@ $(TILE_FINAL_VIEWS)/$(TILE).lef $(TILE_FINAL_VIEWS)/$(TILE).v $(TILE_FINAL_VIEWS
 	for corner in ss tt ff; do \
 	  case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
 	  STAGE_IN=$(TILE_BUILD)/6_final.odb VIEWS=$(TILE_FINAL_VIEWS) CORNER=$$corner LIBS="$$libs" \
-	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+	  THREADS=$(THREADS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) INPUT_SLEW_LIMIT=$(TILE_INPUT_SLEW_LIMIT) \
 	  $(OPENROAD) -log $(TILE_FINAL_VIEWS)/logs/views_$$corner.log flow/tile/views.tcl || exit 1; \
 	done
 

@@ -10,8 +10,7 @@ TOP_LOG = $(TOP_BUILD)/logs
 TILE_VIEWS ?= $(TILE_FINAL_VIEWS)
 TILE_LEF := $(TILE_VIEWS)/anc_tile.lef
 
-# The top is larger than the tile and runs on more threads, pinned so that
-# its runs repeat exactly
+# Pinned, so that the top's runs repeat exactly
 TOP_THREADS := 8
 OPENROAD_TOP := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
@@ -106,7 +105,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/.stamp/floorplan
 # Placement: global, scan stitch, port buffers and repair, detailed
 $(TOP_BUILD)/.stamp/place: $(TOP_BUILD)/2_floorplan.odb FORCE
 	$(call hash_stamp,$(TOP_BUILD)/2_floorplan.odb $(TILE_VIEWS)/anc_tile_ss.lib flow/top/setup.tcl flow/top/place_global.tcl \
-	  flow/top/stitch.py flow/top/place.tcl $(TOP_SDC),$(TOP_SETTINGS))
+	  flow/top/stitch.py flow/top/place.tcl flow/block_clocks.tcl $(TOP_SDC),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/3_2_scan.odb: $(TOP_BUILD)/.stamp/place
 	$(TOP_ENV) STAGE_IN=$(TOP_BUILD)/2_floorplan.odb STAGE_OUT=$(TOP_BUILD)/3_1_global.odb \
@@ -136,8 +135,8 @@ top-check-bad: $(TOP_BUILD)/3_place.odb
 top-modes: $(TOP_BUILD)/3_place.odb
 	$(TOP_ENV) STAGE_IN=$< $(OPENROAD_TOP) -log $(TOP_LOG)/3_modes.log flow/top/report_modes.tcl
 
-# Early IR study: the top grid on the planned die, tiles and spine as uniform loads.
-# The loads are in mW at TT; the stand-in outline can be set to the measured tile.
+# Early IR study of the top grid on the planned die, tiles and spine as uniform loads
+# Loads are in mW at TT. The stand-in outline can be set to the measured tile.
 IR_STUDY ?= $(BUILD)/ir_study
 IR_TILE_SIZE ?= 50.112 100.17
 IR_TILE_MW ?= 9.9
@@ -190,12 +189,22 @@ TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 8
 TOP_ROUTE_SETUP_LIMIT := 10
 TOP_ROUTE_HOLD_LIMIT := 2
+TOP_REPAIR_DONT_USE :=
+# Tile clock gates: the slew budget at the tile's clock pin at SS (the tile's
+# own SDC gives it about 49 ps from an ICGx2), how far a tile's registers may
+# run ahead of the top's, and the buffer that delays them
+TOP_TILE_CLOCK_SLEW := 45
+TOP_TILE_CLOCK_TOLERANCE := 10
+TOP_TILE_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 TOP_FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 TOP_LATE_SETTINGS = $(TOP_SETTINGS) CTS=$(TOP_CTS_BUFFERS)/$(TOP_CTS_ROOT_BUFFER)/$(TOP_CTS_CLUSTER_SIZE)/$(TOP_CTS_CLUSTER_DIAMETER) \
-  MARGINS=$(TOP_SETUP_MARGIN)/$(TOP_HOLD_MARGIN) FILL=$(TOP_FILL_CELLS)
+  MARGINS=$(TOP_SETUP_MARGIN)/$(TOP_HOLD_MARGIN) TILE_CLOCKS=$(TOP_TILE_CLOCK_SLEW)/$(TOP_TILE_CLOCK_TOLERANCE)/$(TOP_TILE_CLOCK_DELAY_BUFFER) FILL=$(TOP_FILL_CELLS)
 
 TOP_LATE_ENV = $(TOP_ENV) SLOW_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" \
+  CLOCK_REPORT=flow/top/clock_report.tcl REPAIR_DONT_USE="$(TOP_REPAIR_DONT_USE)" \
+  BLOCK_CLOCK_SLEW=$(TOP_TILE_CLOCK_SLEW) BLOCK_CLOCK_TOLERANCE=$(TOP_TILE_CLOCK_TOLERANCE) \
+  BLOCK_CLOCK_DELAY_BUFFER=$(TOP_TILE_CLOCK_DELAY_BUFFER) \
   SLOW_MACRO_LIBS="$(TILE_VIEWS)/anc_tile_ss.lib $(SRAM_LIB)" FAST_MACRO_LIBS="$(TILE_VIEWS)/anc_tile_ff.lib $(SRAM_LIB)" \
   CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
   CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
@@ -207,12 +216,12 @@ TOP_LATE_ENV = $(TOP_ENV) SLOW_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" \
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/.stamp/cts: $(TOP_BUILD)/3_place.odb $(TOP_TILE_LIBS) FORCE
-	$(call hash_stamp,$(TOP_BUILD)/3_place.odb $(TOP_TILE_LIBS) flow/top/corners.tcl flow/tile/vt_share.tcl \
-	  flow/top/clock_report.tcl flow/top/cts.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(SS_LIBS) $(FF_LIBS))
+	$(call hash_stamp,$(TOP_BUILD)/3_place.odb $(TOP_TILE_LIBS) flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/stage_report.tcl \
+	  flow/top/clock_report.tcl flow/cts.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(SS_LIBS) $(FF_LIBS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/.stamp/cts
 	$(TOP_LATE_ENV) STAGE_IN=$(TOP_BUILD)/3_place.odb STAGE_OUT=$@ \
-	$(OPENROAD_TOP) -log $(TOP_LOG)/4_cts.log flow/top/cts.tcl
+	$(OPENROAD_TOP) -log $(TOP_LOG)/4_cts.log flow/cts.tcl
 	@head -4 $(TOP_BUILD)/reports/4_cts.rpt
 	@cat $(TOP_BUILD)/reports/4_cts_arrival.rpt
 
@@ -235,23 +244,23 @@ top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/.stamp/global_route: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call hash_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_TILE_LIBS) flow/top/corners.tcl flow/tile/vt_share.tcl flow/top/clock_report.tcl \
-	  flow/top/global_route.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) LIMITS=$(TOP_ROUTE_SETUP_LIMIT)/$(TOP_ROUTE_HOLD_LIMIT))
+	$(call hash_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_TILE_LIBS) flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/stage_report.tcl flow/top/clock_report.tcl \
+	  flow/global_route.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) LIMITS=$(TOP_ROUTE_SETUP_LIMIT)/$(TOP_ROUTE_HOLD_LIMIT))
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/.stamp/global_route
 	$(TOP_LATE_ENV) ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) ROUTE_HOLD_LIMIT=$(TOP_ROUTE_HOLD_LIMIT) \
 	STAGE_IN=$(TOP_BUILD)/4_cts.odb STAGE_OUT=$@ \
-	$(OPENROAD_TOP) -log $(TOP_LOG)/5_1_global_route.log flow/top/global_route.tcl
+	$(OPENROAD_TOP) -log $(TOP_LOG)/5_1_global_route.log flow/global_route.tcl
 	@grep -A12 GRT-0096 $(TOP_BUILD)/reports/5_1_global_route_overflow.rpt
 	@head -4 $(TOP_BUILD)/reports/5_1_global_route.rpt
 
 # Detailed route
 $(TOP_BUILD)/.stamp/route: $(TOP_BUILD)/5_1_global_route.odb FORCE
-	$(call hash_stamp,$(TOP_BUILD)/5_1_global_route.odb flow/top/corners.tcl flow/top/route.tcl,$(TOP_LATE_SETTINGS))
+	$(call hash_stamp,$(TOP_BUILD)/5_1_global_route.odb flow/corners.tcl flow/vt_share.tcl flow/route.tcl,$(TOP_LATE_SETTINGS))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.stamp/route
 	$(TOP_LATE_ENV) STAGE_IN=$(TOP_BUILD)/5_1_global_route.odb STAGE_OUT=$@ \
-	$(OPENROAD_TOP) -log $(TOP_LOG)/5_2_route.log flow/top/route.tcl
+	$(OPENROAD_TOP) -log $(TOP_LOG)/5_2_route.log flow/route.tcl
 	@cat $(TOP_BUILD)/reports/5_route_violations.rpt
 
 # ECO on the routed database: timing on extracted parasitics at both corners,
@@ -259,12 +268,13 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.stamp/route
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 TOP_ECO_SETUP_MARGIN := 2
 TOP_ECO_HOLD_MARGIN := 2
-TOP_ECO_INPUT_HOLD_MARGIN := 10
+TOP_ECO_INPUT_HOLD_MARGIN := 20
 # Below the SS Liberty limit of 320 ps on every clock-tree output
 TOP_ECO_CLOCK_SLEW := 290
 
 $(TOP_BUILD)/.stamp/eco: $(TOP_BUILD)/5_route.odb FORCE
-	$(call hash_stamp,$(TOP_BUILD)/5_route.odb flow/top/corners.tcl flow/tile/vt_share.tcl flow/top/spef.tcl flow/top/eco.tcl $(TOP_SDC),\
+	$(call hash_stamp,$(TOP_BUILD)/5_route.odb flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/top/clock_report.tcl \
+	  flow/top/spef.tcl flow/top/eco.tcl $(TOP_SDC),\
 	  $(TOP_LATE_SETTINGS) ECO=$(TOP_ECO_SETUP_MARGIN)/$(TOP_ECO_HOLD_MARGIN)/$(TOP_ECO_INPUT_HOLD_MARGIN)/$(TOP_ECO_CLOCK_SLEW) $(RCX_RULES))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/.stamp/eco
@@ -280,7 +290,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/.stamp/eco
 top-final: $(TOP_BUILD)/6_final.gds
 
 $(TOP_BUILD)/.stamp/final: $(TOP_BUILD)/5_3_eco.odb FORCE
-	$(call hash_stamp,$(TOP_BUILD)/5_3_eco.odb flow/top/corners.tcl flow/tile/vt_share.tcl flow/top/final.tcl,$(TOP_LATE_SETTINGS))
+	$(call hash_stamp,$(TOP_BUILD)/5_3_eco.odb flow/corners.tcl flow/vt_share.tcl flow/top/final.tcl,$(TOP_LATE_SETTINGS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/.stamp/final
 	$(TOP_LATE_ENV) STAGE_IN=$(TOP_BUILD)/5_3_eco.odb STAGE_OUT=$@ \
@@ -320,7 +330,7 @@ TOP_VIEW_FILES := $(foreach suffix,.spef .v .lef _ss.lib _tt.lib _ff.lib,$(TOP_F
 top-views-final: $(TOP_VIEW_FILES)
 
 $(TOP_FINAL_VIEWS)/.stamp: $(TOP_VIEWS_DB) FORCE
-	$(call hash_stamp,$(TOP_VIEWS_DB) flow/top/views.tcl constraints/$(TOP)_func.sdc $(TOP_SDC),\
+	$(call hash_stamp,$(TOP_VIEWS_DB) flow/top/views.tcl flow/view_header.tcl constraints/$(TOP)_func.sdc $(TOP_SDC),\
 	  $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(RCX_RULES))
 
 $(TOP_VIEW_FILES) &: $(TOP_FINAL_VIEWS)/.stamp $(TILE_VIEWS)/anc_tile_ss.lib

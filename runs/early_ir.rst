@@ -3,16 +3,17 @@ Early IR study of the top grid
 
 This study checks the top's power grid and bump plan against the top's
 share of static drop, 1.9% of 0.7 V (13.3 mV) at workload power, before
-the tile and the top are placed for real. It is an estimate: the loads
+the tile and the top are placed for real. It is an estimate. The loads
 are spread evenly, the power figures come from vectorless analysis, and
 the die is the planned one, with a second run on the larger die that the
-measured tile gives.
+measured tile gives. The study's scripts came in with commit b05b972,
+and both cases are repeated by ``make top-ir-study``.
 
 Grid and bumps
 --------------
 
 The grid is the flow's own (``flow/top/grid.tcl``), run on the planned
-die with a stand-in tile of the planned size. Its straps are:
+die with a stand-in tile of the planned size. It has these straps.
 
 .. list-table::
    :header-rows: 1
@@ -49,9 +50,9 @@ Loads
 The loads come from the synthesized netlists, analysed without vectors at
 TT (``make top-power-estimate``) with every net toggling a quarter of the
 cycles, which is the busy end for a datapath fed with full-band samples,
-so we take the result as the peak workload power.
-Wire (0.5 fF a net, about 3 um at the platform's signal RC) and a clock
-tree (1 fF a flop) are not in a netlist yet and were added by hand.
+so we take the result as the peak workload power. Wire (0.5 fF a net,
+about 3 um at the platform's signal RC) and a clock tree (1 fF a flop)
+are not in a netlist yet and were added by hand.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ tree (1 fF a flop) are not in a netlist yet and were added by hand.
      - 0.53
 
 The synthesized tile is about 1.6 times the planned 24,000 cells. For the
-planned die we scale by the planned counts: 24,000 cells at 0.41 uW give
+planned die we scale by the planned counts. 24,000 cells at 0.41 uW give
 9.9 mW a tile, and 14,000 cells at 0.53 uW give 7.4 mW for the top's own
 logic, to which the SRAM adds the 3 mW of the specification. Each tile's
 9.9 mW is drawn evenly from its M6 supply pins, and the spine's 10.4 mW
@@ -89,7 +90,8 @@ VSS carries the sum, 89.7 mW.
 Results
 -------
 
-PSM, with M8 and M9 at 0.4 ohm a square (as sign-off takes them), gives:
+PSM, with M8 and M9 at 0.4 ohm a square (as sign-off takes them), gives
+these drops.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +131,7 @@ is given no current at all. Removing the instance from the study's own
 copy of the database takes VDD_AON below 0.3%, so the bowl comes from how
 the macro enters PSM's network and not from the grid or the load. The
 figures above are taken without the instance, with its 3 mW spread over
-the spine. The grid over the SRAM was inspected and is whole: its M4 pins
+the spine. The grid over the SRAM was inspected and is whole. Its M4 pins
 reach the M5 straps through 165 vias a net, and M5 to M9 run across it.
 
 Conclusion for the bump plan
@@ -144,7 +146,7 @@ The measured tile is 63.9 x 128.0 um, so the die becomes 167.2 x 546.8 um
 and carries 12 VDD_NB, 5 VDD_AON and 16 VSS bumps on the same plan. The
 tile's power density stays near 1.9 W/mm2 either way, so the drop per bump
 span changes little. We ran that case too, with the synthesized counts
-(15.4 mW a tile, 5.3 mW of spine logic and the SRAM's 3 mW):
+(15.4 mW a tile, 5.3 mW of spine logic and the SRAM's 3 mW).
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +172,9 @@ span changes little. We ran that case too, with the synthesized counts
      - 3.1
      - 0.45
 
-Both cases are repeated by ``make top-ir-study``, the second with
-``IR_STUDY=build/ir_study/measured IR_TILE_SIZE="63.936 127.98"
-IR_TILE_MW=15.4 IR_SPINE_MW=5.3``.
+The first case is ``make top-ir-study`` with its defaults, which writes
+to ``build/ir_study``, and the second is ``make top-ir-study`` with
+``IR_STUDY=build/ir_study/measured IR_TILE_SIZE="63.936 127.98" IR_TILE_MW=15.4 IR_SPINE_MW=5.3``.
 
 Not checked
 -----------

@@ -48,6 +48,16 @@ records beside this file give the reports behind each row.
      - \-
      - SLVT 20.0%
      - tile_place.rst
+   * - tile, first sign-off run
+     - tile
+     - GDS, sign-off FAIL (stale pending rows only)
+     - +21.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 4,268 um2 die, 2,300 um2 cells
+     - tile_backend.rst
    * - tile back end
      - tile
      - signed off (SIGNOFF PASS)
@@ -58,6 +68,16 @@ records beside this file give the reports behind each row.
      - 0
      - 4,268 um2 die, 2,300 um2 cells
      - tile_backend.rst
+   * - tile on the frozen RTL
+     - tile
+     - GDS, SIGNOFF PASS (27 passed)
+     - +21.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 4,268 um2 die, 2,300 um2 cells
+     - top_signoff.rst
    * - top on the two-notch tile
      - top
      - placed
@@ -87,6 +107,16 @@ records beside this file give the reports behind each row.
      - 0
      - 0 (router)
      - 131.8 x 404.5 um
+     - top_backend.rst
+   * - top, first whole sign-off run
+     - top
+     - GDS, sign-off FAIL (placed tile's views)
+     - -504.1
+     - -76,470
+     - -276.4
+     - 0
+     - 118 (M5.AUX.3)
+     - 10,316 cells, 71%
      - top_backend.rst
    * - top on the routed tile's views
      - top
@@ -118,3 +148,53 @@ records beside this file give the reports behind each row.
      - 0
      - 10,432 cells, 71%
      - top_signoff.rst
+   * - own checks on the final databases
+     - both, flat
+     - flat timing FAIL at FF, the other checks pass
+     - +15.7
+     - 0
+     - -13.8
+     - \-
+     - \-
+     - \-
+     - top_signoff.rst
+   * - tile, gate-driven clock and 15 ps hold margin
+     - tile
+     - GDS, SIGNOFF PASS (28 passed)
+     - +21.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 2,313 um2 of cells, 46.2 x 92.3 um
+     - closure.rst
+   * - top, gates beside the tile pins, trial at 4 threads
+     - top
+     - global route
+     - +5.3
+     - 0
+     - +8.1
+     - 0
+     - \-
+     - 131.8 x 404.5 um
+     - closure.rst
+   * - top, gates beside the tile pins
+     - top
+     - GDS through the ECO
+     - +24.0
+     - 0
+     - +2.1 (flow SDC)
+     - 0
+     - 0 (router)
+     - 10,577 cells, 71%
+     - closure.rst
+   * - own checks on those databases
+     - both, flat
+     - flat timing passes in every mode and corner
+     - +24.0
+     - 0
+     - +3.4
+     - \-
+     - \-
+     - \-
+     - closure.rst

@@ -1,31 +1,32 @@
 Tile back end
 =============
 
-Run: ``make tile-route tile-final tile-views-final`` on the one-notch tile,
-starting from the ``3_place.odb`` of the place stage that swaps SLVT back
-to 20%, 4 threads. The clock tree, global route and detailed route stages
-repair at SS (setup) and FF (hold) together, with the flow SDC, in which
-``scan_en`` and ``test_mode`` are free. The final timing is from one
-session per mode and corner on the SPEF that OpenRCX extracts with the
-platform's rules.
+The one-notch tile was taken from placement to GDS on 4 threads by
+``make tile-route tile-final tile-views-final``, starting from the
+``3_place.odb`` of the place stage that swaps SLVT back to 20%. The clock
+tree, global route and detailed route stages repair at SS (setup) and FF
+(hold) together, with the flow SDC, in which ``scan_en`` and ``test_mode``
+are free. The final timing comes from one session per mode and corner on
+the SPEF that OpenRCX extracts with the platform's rules.
 
 Clock tree
 ----------
 
-The tree builder sees three clock nets: 289 sinks on the ungated branch,
-the root gate (whose only load is the notch gate) and 799 sinks below the
-notch gate. It balanced the two branches with 7 delay buffers, and the
-register arrivals at SS lie within 9 ps of each other. The first tree left
-the root gate as an ICGx1 driving the notch gate 10 um away, which gave
-73 ps of slew at the notch gate's clock pin at SS. The stage now upsizes
-every gate that drives another gate to ICGx2 before the tree is built, and
-that pin is at 44 ps at SS and 29 ps at TT on the final layout.
+The tree builder sees three clock nets, with 289 sinks on the ungated
+branch, the root gate (whose only load is the notch gate), and 799 sinks
+below the notch gate. It balanced the two branches with 7 delay buffers,
+and the register arrivals at SS lie within 9 ps of each other. The first
+tree left the root gate as an ICGx1 driving the notch gate 10 um away,
+which gave 73 ps of slew at the notch gate's clock pin at SS. The stage now
+upsizes every gate that drives another gate to ICGx2 before the tree is
+built, and that pin is at 44 ps at SS and 29 ps at TT on the final layout.
 
 Right after the tree, setup at SS was -41 ps and hold at FF -35 ps. Both
-come from the port budgets, which now count from the mean arrival of
-about 230 ps with 5% derates: setup on the ``scan_en`` tree (a shift path
-that only the flow SDC times at 1 GHz) and hold on the port flops behind
-``reg_wdata``. Repair with SLVT barred met both with 116 hold buffers.
+came from the port budgets, which now count from the mean arrival of
+about 230 ps with 5% derates. Setup failed on the ``scan_en`` tree (a
+shift path that only the flow SDC times at 1 GHz), and hold on the port
+flops behind ``reg_wdata``. Repair with SLVT barred met both with 116 hold
+buffers. The tile's clock report gives these register arrivals (ps).
 
 .. code-block:: text
 
@@ -42,7 +43,7 @@ layer adjustment of 0.25 leaves M4 to M6 almost empty. The stage stops
 before detailed routing if setup is below -10 ps or hold below -2 ps, and
 it passed at +5.4 and +8.7 ps. ASAP7 has no antenna rules, so
 ``repair_antennas`` and ``check_antennas`` find nothing. Detailed routing
-took 36 minutes on 4 threads and ended with no violation:
+took 36 minutes on 4 threads and ended with no violation.
 
 .. code-block:: text
 
@@ -55,7 +56,7 @@ took 36 minutes on 4 threads and ended with no violation:
 Results
 -------
 
-.. list-table:: Setup and hold (ps); flow SDC before the final layout
+.. list-table:: Setup and hold (ps), flow SDC before the final layout
    :header-rows: 1
 
    * - Stage
@@ -137,17 +138,17 @@ The worst setup path at SS is still the one from placement, from the
 ``LO_DELAY`` register through the tap select into ``lod_cos[8]``. The tile
 holds 18,721 standard cells (3,688 SLVT, 19.7%) at 58% utilization. The
 tree has 80 buffers, 7 delay buffers and 12 dummy loads, repair added 117
-hold buffers, and the signal wire is 72.8 mm long. The
-GDS is streamed by the flow's ``def2stream.py`` with a run-time copy of
-the platform's KLayout technology, and every cell has its GDS.
+hold buffers, and the signal wire is 72.8 mm long. The GDS is streamed by
+the flow's ``def2stream.py`` with a run-time copy of the platform's
+KLayout technology, and every cell has its GDS.
 
 The views of the routed tile are in ``build/anc_tile/views/final`` (LEF
 abstract with the occupied layers blocked, SS, TT and FF timing models
 written without the port driver, netlist and SPEF). The top still reads
 the placed views in ``build/anc_tile/views``.
 
-Sign-off
---------
+First sign-off run
+------------------
 
 ``signoff run signoff/anc_tile.toml --out build/signoff_tile_full`` on this
 layout took 11 minutes and ends in FAIL, but every item that fails is a
@@ -183,23 +184,13 @@ fails on the design itself, and ``record`` is open until
    * - power, IR drop
      - 9.5 mW, 0.31%
 
-Not checked
------------
-
-The SDC sets no clock-path transition limit, so no own clock-slew check
-was written; the slews above are measured figures only. In shift mode
-OpenSTA stops the clock at both gates, because ``test_mode`` holds their
-test enable high, so the gated registers are not timed in the shift
-rows of our own reports. Sign-off times them and finds the same hold
-slack in shift as in func (+6.6 ps at FF).
-
 Sign-off
 --------
 
 ``signoff run signoff/anc_tile.toml --record`` on the layout built from
-commit dbf3d67 ended in SIGNOFF PASS (26 checks passed, the rest not
-applicable: no macro, no antenna rules in the kit, nothing frozen or
-rebuilt). Its figures are in ``runs/signoff.csv``.
+commit dbf3d67 ended in SIGNOFF PASS. 26 checks passed, and the rest do
+not apply, since there is no macro, the kit has no antenna rules, and
+nothing is frozen or rebuilt. Its figures are in ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -211,5 +202,17 @@ rebuilt). Its figures are in ``runs/signoff.csv``.
 
 Sign-off reads a static drop of 0.31% (2.19 mV) against the tile's 0.5%,
 16.3 ps of clock skew, 10.3 ps of spread at the port registers and 22 ps
-of clock-pin slew at TT. The project's own checks on the final tile pass:
-SLVT 19.70% of standard cells and a shift through all four chains.
+of clock-pin slew at TT. The project's own checks on the final tile pass,
+with SLVT at 19.70% of standard cells and a shift through all four
+chains.
+
+Not checked
+-----------
+
+The SDC sets no clock-path transition limit, so no own clock-slew check
+was written, and the slews above are measured figures only.
+
+In shift mode OpenSTA stops the clock at both gates, because
+``test_mode`` holds their test enable high, so the gated registers are not
+timed in the shift rows of our own reports. Sign-off times them and finds
+the same hold slack in shift as in func (+6.6 ps at FF).

@@ -1,15 +1,16 @@
 Tile size and the notch count
 =============================
 
-Run: ``make tile-counts`` at commit 49fa106's RTL (two-notch build in a
-scratch folder), flow synthesis with the SS Liberty of all three Vt
-flavours, before the scan swap.
-
 The first synthesis of the two-notch tile came out far above the planned
 24,000 cells. The notch is larger than estimated because it holds sixteen
 quarter-wave table lookups (four phases, cosine and sine, for the remix
 and again for the downmix) and eight 12x10 multipliers, and because the
 timing-driven mapping adds about 9% of buffers.
+
+The counts come from ``make tile-counts`` on the RTL of commit 49fa106,
+which runs the flow's synthesis with the SS Liberty of all three Vt
+flavours and builds the two-notch tile in a scratch folder. They are taken
+before the scan swap.
 
 .. list-table::
    :header-rows: 1
@@ -42,5 +43,5 @@ the allowed mix and reports 24.6% for the one-notch tile, and the place
 stage stops with an error above 25%. The share after clock tree and
 routing is not measured yet.
 
-Not run: the two-notch tile beyond the placement recorded in
-``tile_place.rst``.
+The two-notch tile was not taken beyond the placement in the record "Tile
+placement".

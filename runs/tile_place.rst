@@ -1,16 +1,16 @@
 Tile placement
 ==============
 
-Run: ``make tile-place`` on the RTL of commit 49fa106 with the flow of
-commit b05b972 (one notch per tile), 4 threads. Timing is at SS in the
-functional mode with the sign-off SDC, 5% derates, uncertainty and scan
-flops, before the clock tree (ideal clocks, placement parasitics).
-
 The one-notch tile floorplans at 46.2 x 92.3 um (2.00:1) with 58.3%
-utilization at the floorplan. Placement meets setup with 80 ps to spare.
+utilization at the floorplan, and placement meets setup with 80 ps to
+spare. The run was ``make tile-place`` on the RTL of commit 49fa106 with
+the flow of commit b05b972 (one notch per tile), on 4 threads. Timing is at
+SS in the functional mode with the sign-off SDC, 5% derates, uncertainty
+and scan flops, before the clock tree (ideal clocks, placement
+parasitics).
+
 The worst path runs from the ``LO_DELAY`` register through the tap select
-of the delay line and the quarter-wave table into the downmix LO
-register:
+of the delay line and the quarter-wave table into the downmix LO register.
 
 .. code-block:: text
 
@@ -51,9 +51,10 @@ scan enables at +1.6 ps. That path is a shift-mode path and is timed at
      - +11.4
      - 25.7% (24.6% with taps counted)
 
-The floorplan check (``make check-floorplan-tile``) passes: every signal
-pin on the east edge on M4 or M6, power pins on M6, taps within 30 um,
-and four chains of 269 flops from ``scan_in[c]`` to ``scan_out[c]``.
+The floorplan check (``make check-floorplan-tile``) passes. It finds every
+signal pin on the east edge on M4 or M6, the power pins on M6, taps within
+30 um, and four chains of 269 flops from ``scan_in[c]`` to
+``scan_out[c]``.
 
 SLVT share
 ----------
@@ -61,11 +62,14 @@ SLVT share
 The first one-notch placement reported 24.6% SLVT, but that figure counted
 the 836 tap cells. Over standard cells alone it was 25.67%, over the limit
 (``make check-vt-share-tile``). Synthesis maps every critical cone to SLVT,
-and most of those cells keep ample slack after placement: a trial that
+and most of those cells keep ample slack after placement. A trial that
 swapped every SLVT cell with more than 40 ps of slack to LVT left 9 SLVT
-cells and cost about 80 ps of functional slack. The place stage now swaps
-SLVT cells to LVT, largest slack first, until the share is 20%, repairs
-setup again, and fails above 25% counted over standard cells.
+cells and cost about 80 ps of functional slack.
+
+The place stage now swaps SLVT cells to LVT, largest slack first, until
+the share is 20%, repairs setup again, and fails above 25% counted over
+standard cells. The second row below is ``make tile-place`` with this
+stage, from the flow of commit 33f96c0.
 
 .. list-table::
    :header-rows: 1
@@ -83,4 +87,5 @@ setup again, and fails above 25% counted over standard cells.
      - +57.3
      - +11.9
 
-Not run yet: clock tree, hold repair, routing and the second corner.
+The clock tree, hold repair, routing and the second corner were not run
+at this point.

@@ -1,13 +1,16 @@
 Top clock tree and routing
 ==========================
 
-Run: ``make -o build/picrite_anc/3_place.odb top-cts top-global-route
-top-route``, then ``build/picrite_anc/6_final.odb``, ``latest.png`` and
-``top-late-modes TOP_MODE_STAGE=6_final TOP_MODE_PARASITICS=rcx``, on the placed top of commit c6d7317, 4 threads. The ``-o``
-keeps make away from the placed top's own inputs, so that nothing under
-``build/anc_tile/`` is rewritten. Timing in the stages is the flow's own
-SDC with the slow and fast corners loaded together, placement parasitics
-after the tree and global-route parasitics after global routing.
+The placed top of commit c6d7317 was taken through its clock trees and
+routing on 4 threads by
+``make -o build/picrite_anc/3_place.odb top-cts top-global-route top-route``,
+followed by ``build/picrite_anc/6_final.odb``, ``latest.png`` and
+``top-late-modes TOP_MODE_STAGE=6_final TOP_MODE_PARASITICS=rcx``. The
+``-o`` keeps make away from the placed top's own inputs, so that nothing
+under ``build/anc_tile/`` is rewritten. Timing in the stages is the flow's
+own SDC with the slow and fast corners loaded together, placement
+parasitics after the tree and global-route parasitics after global
+routing.
 
 Tile views with the tile's tree
 -------------------------------
@@ -16,7 +19,7 @@ The views in ``build/anc_tile/views/`` come from the placed tile, which has
 no clock tree yet. Their setup and hold arcs are found on an ideal clock,
 and their clock tree paths come from the bare clock net of about 1,080
 flops, so they say nothing about the latency that the routed tile will
-have:
+have.
 
 .. code-block:: text
 
@@ -29,7 +32,7 @@ balanced on these views would have delayed its own registers by about
 the tile's clock propagated and one corner a session
 (``flow/top/tile_clock_views.tcl``). Their arcs then include the tile's
 latency, and the clock tree paths match the tile's own arrival report
-(234.9 ps mean at SS, 130.3 ps at FF):
+(234.9 ps mean at SS, 130.3 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +66,8 @@ the tile view to each tile pin and delayed the register tree to match with
 14 buffers. Its ``-balance_levels`` option is obsolete in this release and
 was dropped.
 
-Arrivals after repair (``4_cts_arrival.rpt``), in ps. A tile's registers
-are its pin arrival plus the view's insertion delay:
+The arrivals after repair are taken from ``4_cts_arrival.rpt`` (ps). A
+tile's registers count as its pin arrival plus the view's insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +104,8 @@ latency and is not a skew between registers. The register-only spread is
 
 Repair and routing
 ------------------
+
+The stage reports give these slacks and hold buffer counts.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +146,7 @@ The hold repair after the tree started from the SRAM inputs
 route is the one seen at placement, from ``iso_en`` through the 800 clamp
 enables and a pair adder into ``pair_q`` (+7.4 ps).
 
-Global routing on M2 to M7 has no overflow:
+Global routing on M2 to M7 has no overflow.
 
 .. code-block:: text
 
@@ -156,7 +161,7 @@ The kit's technology LEF has no antenna rules, so ``repair_antennas`` and
 nets into the tile abstract or the SRAM, which carry no antenna values.
 
 Detailed routing ended with no violations after four passes (2,612,
-275, 161, 0), in 54 minutes on 4 threads:
+275, 161, 0), in 54 minutes on 4 threads.
 
 .. code-block:: text
 
@@ -171,8 +176,9 @@ standard cells, 11.7% of them SLVT.
 Routed timing
 -------------
 
-Setup and hold of each sign-off mode on ``6_final.odb``, with parasitics
-extracted by the kit's rules and one corner loaded a session, in ps:
+The table gives setup and hold of each sign-off mode on ``6_final.odb``
+(ps), with parasitics extracted by the kit's rules and one corner loaded a
+session.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +213,7 @@ extracted by the kit's rules and one corner loaded a session, in ps:
      - -1.0
 
 Setup TNS is zero everywhere. The one hold miss is an input port path at
-FF, on the ADC sample input register:
+FF, on the ADC sample input register.
 
 .. code-block:: text
 
@@ -230,14 +236,14 @@ Open items
   must be built again on them.
 * The GDS merge (``make build/picrite_anc/6_final.gds``) takes the tile's
   GDS as it stands in ``build/anc_tile/``, and the SRAM, which has no
-  layout in the kit, is let through as an empty cell.
-  The merge wrote ``6_final.gds`` (73 MB) with no orphan cells. The
-  tile's GDS comes from its own routed run, while the top's timing used
-  views of the tile's tree stage, so the two describe slightly different
-  tiles until the views are written from the routed tile.
-* Not run: any ``signoff`` check, IR drop on the routed grid, and a check
-  that the hold buffers sit in front of the SRAM pins. The count of
-  hold buffers per endpoint group was not taken.
+  layout in the kit, is let through as an empty cell. The merge wrote
+  ``6_final.gds`` (73 MB) with no orphan cells. The tile's GDS comes from
+  its own routed run, while the top's timing used views of the tile's tree
+  stage, so the two describe slightly different tiles until the views are
+  written from the routed tile.
+* No ``signoff`` check was run at this stage, nor IR drop on the routed
+  grid, nor a check that the hold buffers sit in front of the SRAM pins.
+  The count of hold buffers per endpoint group was not taken.
 * A clean build reaches ``top-cts`` through the tile views rule, which
   writes ``build/anc_tile/views/.stamp``. That is why these runs used
   ``-o``. The Makefile itself needs no change.
@@ -245,12 +251,12 @@ Open items
 First whole sign-off run
 ------------------------
 
-``signoff run signoff/picrite_anc.toml`` on this layout, with the tile's
-Liberty and LEF from its placed stage as the configuration then named
-them. Most checks pass on the layout (design, bench, coverage, mutants,
+``signoff run signoff/picrite_anc.toml`` was run on this layout, with the
+tile's Liberty and LEF from its placed stage, as the configuration then
+named them. Most checks pass on the layout (design, bench, coverage, mutants,
 gate simulation, equivalence, placement, grid, macros, routing, power,
-corners, parasitics, clocks, sdc, constrained, exceptions). What it found
-open, with the cause:
+corners, parasitics, clocks, sdc, constrained, exceptions). It found the
+following open.
 
 .. code-block:: text
 
@@ -260,25 +266,27 @@ open, with the cause:
    OPEN  lvs     fail shorts: 5 shorts: ... g_tile[0].est[57] to g_tile[0].est[62] ...
    OPEN  ir      power.sources: ['M9', 87.792, 67.375] lies on no wire of VDD_AON
 
-* Slack and electrical: the placed tile's Liberty times the tile on an
-  unbuffered clock net, so its clock pin carries the load of every flop
-  and its arcs the wrong latency. The routed tile's views
-  (``build/anc_tile/views/final``) are now named for the Liberty; the
+* Slack and electrical failed because the placed tile's Liberty times the
+  tile on an unbuffered clock net, so its clock pin carries the load of
+  every flop and its arcs the wrong latency. The routed tile's views
+  (``build/anc_tile/views/final``) are now named for the Liberty, and the
   top's tree has to be rebuilt on them.
-* LVS: the placed tile's LEF has no routing obstructions, so the top's
-  router crossed the tile's own wires. The top must be routed again
-  against the routed tile's LEF.
-* IR: the feed points were written for the earlier 167 x 547 um die, and
-  ``flow/top/bumps.py`` finds no M9 strap under the first pad on this die.
-* DRC: 118 markers of M5.AUX.3 (M5 may not bend) in the top's own
-  routing, on the 115 of 574 windows that the deck ran; stock blocks have
+* LVS found shorts because the placed tile's LEF has no routing
+  obstructions, so the top's router crossed the tile's own wires. The top
+  must be routed again against the routed tile's LEF.
+* IR failed because the feed points were written for the earlier
+  167 x 547 um die, and ``flow/top/bumps.py`` finds no M9 strap under the
+  first pad on this die.
+* DRC found 118 markers of M5.AUX.3 (M5 may not bend) in the top's own
+  routing, on the 115 of 574 windows that the deck ran. Stock blocks have
   none, so the top's router settings for M5 need a look.
-* Also reported and since answered in the configuration: ``ahb_htrans[0]``
-  unread, and the scan inputs into the tiles unlisted as a crossing in the
-  functional modes.
+* Also reported, and since answered in the configuration, were
+  ``ahb_htrans[0]`` unread and the scan inputs into the tiles unlisted as
+  a crossing in the functional modes.
 
 The run also gives the whole block's workload power, 87.5 mW with every
 tile's own run counted, and 149,127 logic cells over both levels. The
 levels check passes, since the tile's own run passed on the same GDS and
-RTL. The run ended in SIGNOFF FAIL, the failures other than those above
-being pending rows under which nothing failed; those rows are removed.
+RTL. The run ended in SIGNOFF FAIL. The failures other than those above
+were pending rows under which nothing failed, and those rows are
+removed.

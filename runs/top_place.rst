@@ -1,19 +1,20 @@
 Top placement
 =============
 
-Run: ``make top-views top-place top-modes top-check`` with the RTL of
-commit 49fa106 and the flow of commit 33f96c0 (the tile placed with its
-SLVT recovery), on views of the placed one-notch tile
-(``make top-views``, from ``build/anc_tile/3_place.odb``), 4 threads.
-Timing is before the clock tree, with ideal clocks and placement
-parasitics, the sign-off SDC of each mode, 5% derates and uncertainty.
+The die follows from the measured tile. It is 131.8 x 404.5 um, with a
+35.0 um spine and 10.2 um channels. The SRAM stands 3.5 um from the left
+tile column at mid-height, mirrored so that its pins face the spine logic.
+The top has 9,985 cells at synthesis (16.1% SLVT) and 1,367 flops,
+stitched into three ``clk_smp`` chains of about 426 flops and one ``hclk``
+chain of 87. Global routing at placement shows no overflow.
 
-The die follows from the measured tile: 131.8 x 404.5 um, with a 35.0 um
-spine and 10.2 um channels. The SRAM stands 3.5 um from the left tile
-column at mid-height, mirrored so that its pins face the spine logic. The
-top has 9,985 cells at synthesis (16.1% SLVT) and 1,367 flops, stitched
-into three ``clk_smp`` chains of about 426 flops and one ``hclk`` chain of
-87. Global routing at placement shows no overflow.
+The run was ``make top-views top-place top-modes top-check`` on 4 threads,
+with the RTL of commit 49fa106 and the flow of commit 33f96c0 (the tile
+placed with its SLVT recovery), on views of the placed one-notch tile
+(``make top-views``, from ``build/anc_tile/3_place.odb``). Timing is
+before the clock tree, with ideal clocks and placement parasitics, the
+sign-off SDC of each mode, 5% derates and uncertainty. The table gives
+each mode at SS as ``make top-modes`` reports it.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ into three ``clk_smp`` chains of about 426 flops and one ``hclk`` chain of
 The worst functional path starts at the isolation register and runs
 through a clamp and the 17-bit pair adder into ``pair_q``. It is timed
 because the functional mode sets no case on ``iso_en``, so every clamp
-switches within the cycle:
+switches within the cycle.
 
 .. code-block:: text
 
@@ -47,16 +48,17 @@ switches within the cycle:
                                 42.7   slack (MET)
 
 An earlier run on the tile views from before the SLVT recovery gave
-+20.6 ps on the same kind of path; the tile's port timing moved with it.
++20.6 ps on the same kind of path. The tile's port timing moved with the
+recovery.
 
 The functional hold figure is before any hold repair, with the tile views
 carrying the placed tile's estimated clock latency. It is left to the clock
 tree stage, which balances the top's tree against the tiles' latency.
 
-The floorplan check (``make top-check``) passes: eight tiles in two
-mirrored columns, spine and channel widths, SRAM orientation and distance,
-and 268 ports on their edges. ``make top-check-bad`` moves the SRAM and
-unmirrors a tile and fails as it should.
+The floorplan check (``make top-check``) passes. It finds eight tiles in
+two mirrored columns, the spine and channel widths, the SRAM's orientation
+and distance, and 268 ports on their edges. ``make top-check-bad`` moves
+the SRAM and unmirrors a tile, and the check fails on it as it should.
 
-Not run yet: clock tree, hold repair, routing, GDS and any sign-off run
-beyond the early one.
+The clock tree, hold repair, routing, GDS and any sign-off run beyond the
+early one were not run at this point.

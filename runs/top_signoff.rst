@@ -1,19 +1,20 @@
 Top on the routed tile's views, and its sign-off runs
 ======================================================
 
-The first whole sign-off run of the top (``top_backend.rst``) failed mainly
-because the top had been built against the placed tile's LEF and Liberty.
-This record covers the top rebuilt on the routed tile's views
-(``build/anc_tile/views/final/``) and the sign-off runs on it.
+The first whole sign-off run of the top, in the record "Top clock tree and
+routing", failed mainly because the top had been built against the placed
+tile's LEF and Liberty. The top was then rebuilt on the routed tile's
+views (``build/anc_tile/views/final/``), and the fourth whole sign-off run
+on it passed.
 
 Rebuild on the routed tile's views
 ----------------------------------
 
-Run: ``make top-final`` at commit ``d7ae624`` (8 threads), from synthesis
-through the new ECO stage to GDS. The routed tile's LEF blocks M1 to M6
-over each tile, so global routing lost about 43% of the M3 resource
-(1,221,841 to 690,433) and still had no overflow. Timing of the flow's own
-SDC at both corners:
+``make top-final`` at commit ``d7ae624`` (8 threads) rebuilt the top from
+synthesis through the new ECO stage to GDS. The routed tile's LEF blocks
+M1 to M6 over each tile, so global routing lost about 43% of the M3
+resource (1,221,841 to 690,433) and still had no overflow. The flow's own
+SDC gave this timing at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,8 @@ SDC at both corners:
      - +21.4
      - +2.6
 
-The ECO stage found nothing to mend. Each sign-off mode on the extracted
-layout, one corner a session (``top-late-modes``), in ps:
+The ECO stage found nothing to mend. ``top-late-modes`` timed each
+sign-off mode on the extracted layout, one corner a session (ps).
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +63,12 @@ layout, one corner a session (``top-late-modes``), in ps:
 Second whole sign-off run
 -------------------------
 
-``signoff run signoff/picrite_anc.toml --out build/signoff_picrite_anc`` on
-that layout, with the tile's own run (SIGNOFF PASS) beside it. It gave
-SIGNOFF FAIL with 24 checks passed. LVS is clean (the five shorts into the
+The second run,
+``signoff run signoff/picrite_anc.toml --out build/signoff_picrite_anc``, was
+made on that layout with the tile's own run (SIGNOFF PASS) beside it. It
+gave SIGNOFF FAIL with 24 checks passed. LVS is clean (the five shorts into the
 tile's wiring are gone), the 118 M5 bends are gone, and IR passes with
-the new bump feed points:
+the new bump feed points.
 
 .. code-block:: text
 
@@ -80,19 +82,20 @@ the new bump feed points:
    FAIL  rtl          fail registers: 35 of 1385 registers' next states differ from the RTL: u_bridge_smp.request_seen, ...
    FAIL  levels       fail anc_tile: build/signoff_anc_tile/report.json says PASS, but changed since: rtl/anc_bridge_smp.sv
 
-Causes and fixes:
+The causes and fixes are as follows.
 
-* Shift hold from ``scan_in[33]`` and ``scan_in[34]``: the flow's own SDC
-  mode false-pathed every scan input, so the first flop of each top chain
-  never got hold repair. The flow mode now times their hold (commit
-  ``d159201``).
-* Routing and DRC: the new ECO stage extracted parasitics in the session
-  that then wrote the routed database, and extraction drops the router's
-  patches (minimum-area and via-enclosure fills). Extraction now runs in a
-  session of its own (``flow/top/spef.tcl``), and the ECO reads its SPEF.
-* RTL and levels: the bridge fix (commit ``fffd7b8``) was made while this
-  run was under way, so the netlist was older than the RTL. The tile's run
-  was repeated on the new RTL and passed again.
+* Shift hold failed from ``scan_in[33]`` and ``scan_in[34]`` because the
+  flow's own SDC mode false-pathed every scan input, so the first flop of
+  each top chain never got hold repair. The flow mode now times their hold
+  (commit ``d159201``).
+* Routing and DRC failed because the new ECO stage extracted parasitics in
+  the session that then wrote the routed database, and extraction drops
+  the router's patches (minimum-area and via-enclosure fills). Extraction
+  now runs in a session of its own (``flow/top/spef.tcl``), and the ECO
+  reads its SPEF.
+* RTL and levels failed because the bridge fix (commit ``fffd7b8``) was
+  made while this run was under way, so the netlist was older than the
+  RTL. The tile's run was repeated on the new RTL and passed again.
 
 Both fixes went into a rebuild of the top from placement, together with a
 30 ps input hold margin in the flow's own SDC mode
@@ -102,16 +105,16 @@ What was not checked here
 -------------------------
 
 * The DRC deck ran on 115 of the die's 574 windows, as the command
-  chooses; the rest of the die was not checked by it.
+  chooses, and did not check the rest of the die.
 * The SRAM has no layout in the kit and enters LVS and DRC as its LEF pins.
 
 Rebuild from placement
 ----------------------
 
-Run: ``make top-final`` at commit ``e6b67dc`` (8 threads), from placement
-on, with the bridge fix in the netlist, scan-input hold repair and the
-30 ps input hold margin in the flow's own mode. The margin took the tree
-stage's hold buffers from 278 to 514. Global routing had no overflow at
+``make top-final`` at commit ``e6b67dc`` (8 threads) rebuilt the top from
+placement on, with the bridge fix in the netlist, scan-input hold repair
+and the 30 ps input hold margin in the flow's own mode. The margin took
+the tree stage's hold buffers from 278 to 514. Global routing had no overflow at
 +6.3 ps setup and +8.0 ps hold (flow SDC, both corners). Detailed routing
 ended clean, and the ECO stage, with the input margin lowered to 10 ps,
 found nothing to mend (setup +24.2 ps, hold +5.9 ps on extracted
@@ -120,10 +123,11 @@ parasitics).
 Third whole sign-off run
 ------------------------
 
-``signoff run signoff/picrite_anc.toml --out build/signoff_picrite_anc
---record`` gave SIGNOFF FAIL with 28 checks passed, among them slack in
-every mode and corner, routing, DRC, LVS, IR, levels, rtl and gatesim. The
-one failure:
+The third run,
+``signoff run signoff/picrite_anc.toml --out build/signoff_picrite_anc --record``,
+gave SIGNOFF FAIL with 28 checks passed, among them slack in every mode
+and corner, routing, DRC, LVS, IR, levels, rtl and gatesim. The one
+failure was the slew at two tile clock gates.
 
 .. code-block:: text
 
@@ -142,9 +146,10 @@ LVT and left setup and hold where they were (+24.2 and +5.9 ps).
 Fourth whole sign-off run
 -------------------------
 
-``signoff run signoff/picrite_anc.toml --out build/signoff_picrite_anc
---record`` on the layout after that ECO (flow of commit ``9799a7f``), with
-the tile's run on the same RTL beside it:
+The fourth run was
+``signoff run signoff/picrite_anc.toml --out build/signoff_picrite_anc --record``
+on the layout after that ECO (flow of commit ``9799a7f``), with the tile's
+run on the same RTL beside it. It gave SIGNOFF PASS.
 
 .. code-block:: text
 
@@ -191,12 +196,12 @@ the tile's run on the same RTL beside it:
      - 87.28
      - 87.29
 
-Own checks on the same final layout (``make -k checks`` with the final
-databases of both levels): isolation (800 of 800 clamped), SLVT share
-(tile 19.7%, top 10.0%), scan shift (4 tile chains and 36 top chains),
-four-state reset and isolated top on the final netlist, the UPF against the
-layout, and idle power (11.61 of 88.08 mW, 13.18%) pass. Flat timing fails
-at FF:
+The own checks on the same final layout (``make -k checks`` with the
+final databases of both levels) pass for isolation (800 of 800 clamped),
+SLVT share (tile 19.7%, top 10.0%), scan shift (4 tile chains and 36 top
+chains), four-state reset and isolated top on the final netlist, the UPF
+against the layout, and idle power (11.61 of 88.08 mW, 13.18%). Flat
+timing fails at FF.
 
 .. code-block:: text
 
@@ -218,5 +223,5 @@ ps worse flat than its Liberty model at the top. Both stay open in
 ``signoff/pending``. A larger input margin at FF, and hold margin on the
 tile-to-spine read-data paths, are the next fixes to try.
 
-Not checked: the bad-input runs of the own checks were not repeated on
-these final databases; the DRC deck ran on 115 of 574 windows.
+The bad-input runs of the own checks were not repeated on these final
+databases, and the DRC deck ran on 115 of 574 windows only.

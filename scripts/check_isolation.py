@@ -8,7 +8,7 @@ import sys
 
 import odb
 
-CLAMP_MASTER = re.compile(r"^AND2x2_ASAP7_75t_\w+$")
+CLAMP_MASTER = re.compile(r"^AND2x[246]_ASAP7_75t_\w+$")
 CLAMP_NAME = re.compile(r"u_clamp\.u_and$")
 ISO_REGISTER = re.compile(r"(^|\.)iso_en(\$|\\?\[|_reg|$)")
 ALWAYS_ON = "VDD_AON"

@@ -1,5 +1,5 @@
-# Flat timing of picrite_anc in one mode at one corner, every tile as its routed netlist.
-# Run with sta -no_init -exit; inputs come from the environment.
+# Flat timing of picrite_anc in one mode at one corner, every tile as its routed netlist
+# Run with sta -no_init -exit. Inputs come from the environment.
 
 proc input {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -320,6 +320,13 @@ if {$hold_wns < 0.0} {
   fail "slack: $mode $corner hold WNS [ps $hold_wns] ps"
 }
 
+# Slew at every pin, inside the tiles too, which a timing model does not show
+report_check_types -scenes $scene -max_slew -violators -digits 1 > $stem.slew.rpt
+set slew_violations [sta::max_slew_violation_count]
+if {$slew_violations} {
+  fail "slew: $slew_violations pins over their max_transition in $scene, listed in $stem.slew.rpt"
+}
+
 set report $stem.rpt
 set out [open $report w]
 puts $out "flat timing of picrite_anc, mode $mode, corner $corner"
@@ -385,12 +392,12 @@ proc worst {scene side group} {
   return [expr {[llength $ends] ? [ps [[lindex $ends 0] slack]] : "none"}]
 }
 
-set columns "%-10s %-6s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s  %s"
+set columns "%-10s %-6s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %6s  %s"
 set summary [format $columns mode corner setup_wns setup_tns hold_wns hold_tns tile_hold \
-  t2s_setup t2s_hold s2t_setup s2t_hold t2s_skew result]
+  t2s_setup t2s_hold s2t_setup s2t_hold t2s_skew slew result]
 append summary \n [format $columns $mode $corner [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns] \
   [worst $scene min tile_internal] [worst $scene max tile_to_spine] [worst $scene min tile_to_spine] \
-  [worst $scene max spine_to_tile] [worst $scene min spine_to_tile] $worst_skew \
+  [worst $scene max spine_to_tile] [worst $scene min spine_to_tile] $worst_skew $slew_violations \
   [expr {[llength $failures] ? "FAIL" : "ok"}]]
 set out [open $stem.summary w]
 puts $out $summary

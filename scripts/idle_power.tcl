@@ -23,8 +23,9 @@ foreach name {WORKLOAD_SAIF IDLE_SAIF} {
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# Typical Liberty, the power corner. The tile's own Liberty model is not
-# read: the tile netlist is linked under each g_tile instance instead.
+# Typical Liberty, the power corner
+# The tile's Liberty model is not read, since the tile netlist is linked under
+# each g_tile instance instead.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -115,7 +116,8 @@ proc measure {run saif} {
   report_power -instances [concat $tiles $sram] > $reports/${run}_instances.rpt
 
   # design_power gives total, sequential, combinational, clock, macro and
-  # pad, each as internal, switching, leakage and total in W
+  # pad, each as internal, switching, leakage and total in W. Index 15 is
+  # therefore the clock total and index 19 the macro total.
   set scene [sta::cmd_scene]
   set design [sta::design_power $scene]
   set sram_power [sta::instance_power $sram $scene]

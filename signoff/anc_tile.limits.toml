@@ -22,3 +22,8 @@ name = "clk_smp"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the synthesized tile at 58% utilization, a 2:1 rectangle of 46.2 x 92.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 4270

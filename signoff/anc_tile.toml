@@ -14,57 +14,58 @@ sdc = ["constraints/anc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/anc_tile_shift.sdc"]
 
-# Scan and test ports, and the driver and load of every port
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
 # Error broadcast from err_q at the spine centre to eight tiles
 [[timing.port]]
-name = "err_sign*"
-input_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "err_valid"
-input_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "hold"
+name = ["err_sign*", "err_valid", "hold"]
+modes = ["func"]
 input_ns = [0.0, 0.50]
 
 # Register bus and reset from the context controller
 [[timing.port]]
-name = "reg_sel"
-input_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "reg_wr"
-input_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "reg_addr*"
-input_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "reg_wdata*"
-input_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "rst_n"
+name = ["reg_sel", "reg_wr", "reg_addr*", "reg_wdata*", "rst_n"]
+modes = ["func"]
 input_ns = [0.0, 0.50]
 
 # Read data through the clamp and the OR of eight tiles
 [[timing.port]]
-name = "reg_rdata*"
+name = ["reg_rdata*"]
+modes = ["func"]
 output_ns = [0.0, 0.50]
 
 # Estimates through the clamp and the 17-bit pair add to pair_q
 [[timing.port]]
-name = "est*"
+name = ["est*"]
+modes = ["func"]
 output_ns = [0.0, 0.55]
+
+# Scan and test ports at half a cycle
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+# Scan shift keeps the tile's functional budgets, well inside the 10 ns cycle
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+# Clock from the tile's clock gate in the spine
+[[timing.port]]
+name = ["clk_smp"]
+driver = "ICGx2_ASAP7_75t_R"
+
+# Driver and load of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -75,3 +75,8 @@ min = 4.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 14
+
+# die at RTL freeze: two columns of four tiles, a 35 um spine and 10.2 um channels, 131.8 x 404.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 53300

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/tile/setup.tcl
-source $::env(FLOW_DIR)/tile/vt_share.tcl
+source $::env(FLOW_DIR)/vt_share.tcl
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUST)
 file mkdir $::env(REPORTS)

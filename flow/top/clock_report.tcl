@@ -1,24 +1,9 @@
 # Clock arrivals at each corner: the top's registers as sign-off measures
 # them, and the tiles' registers as their pin arrival plus the insertion
-# delay that the tile view gives
-proc tile_insertion {lib} {
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set times {}
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $text -> time]} {
-      utl::error FLW 20 "no ${side}_clock_tree_path in $lib"
-    }
-    lappend times $time
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-}
-
+# delay that the tile view gives. Needs block_clocks.tcl.
 proc report_clock_arrival {report} {
-  set insertion [dict create ss [tile_insertion [lindex $::env(SLOW_MACRO_LIBS) 0]] \
-    ff [tile_insertion [lindex $::env(FAST_MACRO_LIBS) 0]]]
+  set insertion [dict create ss [block_insertion [lindex $::env(SLOW_MACRO_LIBS) 0]] \
+    ff [block_insertion [lindex $::env(FAST_MACRO_LIBS) 0]]]
   set out [open $report w]
   puts $out "clock    corner  sinks    min   mean    max"
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -37,7 +22,7 @@ proc report_clock_arrival {report} {
   }
 
   # Macro clock pins against the clk_smp registers
-  puts $out "\nmacro pin                          corner    pin  insertion  registers  from mean"
+  puts $out "\nmacro pin                          corner    pin  insertion  registers  from mean   slew  budget"
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -52,8 +37,13 @@ proc report_clock_arrival {report} {
         dict for {corner time} $corners {
           set inner [expr {[$master getName] eq "anc_tile" ? [dict get $insertion $corner] : 0.0}]
           set sink [expr {$time * 1e12 + $inner}]
-          puts $out [format "%-34s %-6s %6.1f %10.1f %10.1f %10.1f" [$term getName] $corner [expr {$time * 1e12}] \
-            $inner $sink [expr {$sink - [dict get $means $clock $corner]}]]
+          set slews {}
+          foreach edge {rise fall} {
+            lappend slews [$vertex slew_scenes_string $edge [list [sta::find_scene $corner]] max 0 1]
+          }
+          set budget [expr {[$master getName] eq "anc_tile" ? $::env(BLOCK_CLOCK_SLEW) : "-"}]
+          puts $out [format "%-34s %-6s %6.1f %10.1f %10.1f %10.1f %6.1f %7s" [$term getName] $corner [expr {$time * 1e12}] \
+            $inner $sink [expr {$sink - [dict get $means $clock $corner]}] [tcl::mathfunc::max {*}$slews] $budget]
         }
       }
     }

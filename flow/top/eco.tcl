@@ -1,7 +1,9 @@
 set ::clock_tree_built 1
 set ::flow_input_hold_margin $::env(ECO_INPUT_HOLD_MARGIN)
-source $::env(FLOW_DIR)/top/corners.tcl
-source $::env(FLOW_DIR)/tile/vt_share.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/vt_share.tcl
+source $::env(FLOW_DIR)/block_clocks.tcl
+source $::env(CLOCK_REPORT)
 set block [ord::get_db_block]
 set report $::env(REPORTS)/5_3_eco
 set stem [file rootname $::env(STAGE_OUT)]
@@ -26,14 +28,14 @@ proc eco_slacks {file label} {
 
 file delete ${report}.rpt
 lassign [eco_slacks ${report}.rpt routed] setup hold
+report_clock_arrival ${report}_arrival.rpt
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 > ${report}_before.rpt
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> ${report}_before.rpt
 
 # Clock slew by threshold swaps
-# Each tile's clock gate drives the tile's clock pin alone, over a wire that
-# no tree buffers. A gate or clock buffer whose output slew is over the
-# limit goes to the next faster flavour of the same footprint (R to L, L to
-# SL), so the wiring stays as routed.
+# A clock gate or clock buffer whose output slew is over the limit goes to
+# the next faster flavour of the same footprint (R to L, L to SL), so the
+# wiring stays as routed.
 proc faster_master {master} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base vt]} {
     return ""

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/top/corners.tcl
-source $::env(FLOW_DIR)/tile/vt_share.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/vt_share.tcl
 set report $::env(REPORTS)/6_final
 
 # Fill

@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/block_clocks.tcl
 file mkdir $::env(REPORTS)
+
+# Each tile's clock gate beside the tile's clock pin
+place_block_clock_gates $::env(MACRO_HALO)
 
 # Port buffers and electrical repair
 buffer_ports -inputs -outputs -buffer_cell $::env(BUFFER_CELL)

@@ -1,12 +1,12 @@
-# Session setup of the later tile stages, with the slow and fast corners
+# Session setup of the later stages: slow and fast corners, with the views of any macros
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 define_corners ss ff
-foreach lib $::env(SLOW_LIBS) {
+foreach lib [concat $::env(SLOW_LIBS) $::env(SLOW_MACRO_LIBS)] {
   read_liberty -corner ss $lib
 }
-foreach lib $::env(FAST_LIBS) {
+foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
   read_liberty -corner ff $lib
 }
 

@@ -1,10 +1,29 @@
 set ::clock_tree_built 0
-source $::env(FLOW_DIR)/top/corners.tcl
-source $::env(FLOW_DIR)/tile/vt_share.tcl
-source $::env(FLOW_DIR)/top/clock_report.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/vt_share.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/block_clocks.tcl
+source $::env(CLOCK_REPORT)
 set block [ord::get_db_block]
+set report $::env(REPORTS)/4_cts
 
-# The tree builder would put the SRAM on one macro tree with the tiles and
+# A clock gate that drives only other gates, about 10 um away, gives over
+# 70 ps of slew at their clock pins at SS as an ICGx1. Every gate that
+# drives another gate is upsized, keeping its threshold voltage.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
+    continue
+  }
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match ICG* [[[$sink getInst] getMaster] getName]] && [$sink getInst] ne $inst} {
+      replace_cell [$inst getName] ICGx2_ASAP7_75t_$vt
+      break
+    }
+  }
+}
+
+# The tree builder would put an SRAM on one macro tree with the blocks and
 # clock it about 150 ps before the registers. Its clock pin is taken off
 # the net here and joined to the register tree once that is built.
 set srams {}
@@ -17,8 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 # Clock trees. The builder's latency balancing reads the insertion delay in
-# the tile view and delays the register tree to match, which lands the tile
-# clock pins early by that amount.
+# a block's view and delays the register tree to match.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -87,14 +105,29 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set report $::env(REPORTS)/4_cts
+# Block clock gates: sized for the slew budget at the block's clock pin,
+# then delayed where the block's registers would run ahead of ours
+if {[llength [block_clock_gates]]} {
+  size_block_clock_gates $::env(BLOCK_CLOCK_SLEW)
+  set insertion [dict create ss [block_insertion [lindex $::env(SLOW_MACRO_LIBS) 0]] \
+    ff [block_insertion [lindex $::env(FAST_MACRO_LIBS) 0]]]
+  balance_block_clocks $insertion $::env(BLOCK_CLOCK_TOLERANCE) $::env(BLOCK_CLOCK_DELAY_BUFFER) 6 \
+    ${report}_block_clocks.rpt
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_tns > ${report}_before_repair.rpt
 report_worst_slack -max >> ${report}_before_repair.rpt
 report_worst_slack -min >> ${report}_before_repair.rpt
 report_clock_arrival ${report}_arrival_before_repair.rpt
 
 # Repair at both corners. Hold buffers land mostly in front of the SRAM
-# inputs, whose hold time is about 50 ps at every corner.
+# inputs, whose hold time is about 50 ps at every corner. A level whose
+# SLVT share is already near its cap after placement bars SLVT here.
+if {$::env(REPAIR_DONT_USE) ne ""} {
+  set_dont_use $::env(REPAIR_DONT_USE)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
@@ -105,25 +138,6 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-# Reports
-report_tns > ${report}.rpt
-report_worst_slack -max >> ${report}.rpt
-report_worst_slack -min >> ${report}.rpt
-set out [open ${report}.rpt a]
-puts $out "hold buffers [expr {[llength [$block getInsts]] - $cells_before}]"
-close $out
-foreach corner {ss ff} {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 1 >> ${report}.rpt
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1 >> ${report}.rpt
-}
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > ${report}_worst_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 >> ${report}_worst_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${report}_electrical.rpt
-report_clock_skew -setup -digits 1 > ${report}_skew.rpt
-report_clock_skew -hold -digits 1 >> ${report}_skew.rpt
-report_clock_arrival ${report}_arrival.rpt
-report_vt_share ${report}_vt.rpt
+report_stage $report [expr {[llength [$block getInsts]] - $cells_before}]
 
 write_db $::env(STAGE_OUT)

@@ -1,7 +1,10 @@
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/tile/corners.tcl
-source $::env(FLOW_DIR)/tile/vt_share.tcl
-source $::env(FLOW_DIR)/tile/clock_report.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/vt_share.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/block_clocks.tcl
+source $::env(CLOCK_REPORT)
+set block [ord::get_db_block]
 set report $::env(REPORTS)/5_1_global_route
 
 # Global route; congestion stops the stage here
@@ -17,18 +20,25 @@ foreach line [split $route_log "\n"] {
 }
 close $out
 
-# Repair with global-route parasitics
 estimate_parasitics -global_routing
+report_tns > ${report}_before_repair.rpt
+report_worst_slack -max >> ${report}_before_repair.rpt
+report_worst_slack -min >> ${report}_before_repair.rpt
+
+# Repair with global-route parasitics
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Timing repair, SLVT barred as after the tree
-set_dont_use *_ASAP7_75t_SL
 estimate_parasitics -global_routing
+if {$::env(REPAIR_DONT_USE) ne ""} {
+  set_dont_use $::env(REPAIR_DONT_USE)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -42,25 +52,13 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 
-# Reports
-report_tns > ${report}.rpt
-report_worst_slack -max >> ${report}.rpt
-report_worst_slack -min >> ${report}.rpt
-foreach corner {ss ff} {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 1 >> ${report}.rpt
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1 >> ${report}.rpt
-}
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > ${report}_worst_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${report}_electrical.rpt
-report_clock_arrival ${report}_arrival.rpt
-report_vt_share ${report}_vt.rpt
+report_stage $report $hold_buffers
 
 # Detailed routing only starts on timing that is nearly met
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup < -$::env(ROUTE_SETUP_LIMIT) || $hold < -$::env(ROUTE_HOLD_LIMIT)} {
-  utl::error FLW 5 [format "setup %.1f ps, hold %.1f ps at global route: too far from closure to route" $setup $hold]
+  utl::error FLW 23 [format "setup %.1f ps, hold %.1f ps at global route: too far from closure to route" $setup $hold]
 }
 
 write_db $::env(STAGE_OUT)

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/tile/corners.tcl
-source $::env(FLOW_DIR)/tile/vt_share.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/vt_share.tcl
 set report $::env(REPORTS)/5_route
 
 # Detailed route
@@ -16,16 +16,16 @@ foreach line [split $route_log "\n"] {
   regexp {Number of violations = (\d+)} $line -> markers
 }
 if {$markers eq ""} {
-  utl::error FLW 8 "no violation count found in the router's output"
+  utl::error FLW 24 "no violation count found in the router's output"
 }
 set out [open ${report}_violations.rpt w]
 puts $out "router violations $markers"
 close $out
 if {$markers} {
-  utl::error FLW 6 "$markers router violations, see ${report}_drc.rpt"
+  utl::error FLW 25 "$markers router violations, see ${report}_drc.rpt"
 }
 if {![design_is_routed]} {
-  utl::error FLW 7 "unrouted nets left"
+  utl::error FLW 26 "unrouted nets left"
 }
 
 report_design_area

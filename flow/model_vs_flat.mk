@@ -1,0 +1,60 @@
+# The tile's Liberty model held against its routed netlist at the tile pins of the top, mode func
+MODEL_VS_FLAT ?= $(BUILD)/model_vs_flat
+MODEL_VS_FLAT_TOP_VIEWS ?= $(TOP_FINAL_VIEWS)
+MODEL_VS_FLAT_TILE_VIEWS ?= $(TILE_FINAL_VIEWS)
+MODEL_VS_FLAT_CORNERS ?= ss ff
+MODEL_VS_FLAT_SECONDS := 1800
+MODEL_VS_FLAT_LIBS_ss = $(SS_LIBS)
+MODEL_VS_FLAT_LIBS_tt = $(TT_LIBS)
+MODEL_VS_FLAT_LIBS_ff = $(FF_LIBS)
+MODEL_VS_FLAT_RUNS := $(foreach corner,$(MODEL_VS_FLAT_CORNERS),model_$(corner) flat_$(corner))
+
+.PHONY: model-vs-flat checks-bad-model-vs-flat
+
+# $(1): model or flat, $(2): corner, $(3): report folder, $(4): further settings
+define model_vs_flat
+	VIEW=$(1) CORNER=$(2) LIBS="$(MODEL_VS_FLAT_LIBS_$(2))" SRAM_LIB=$(SRAM_LIB) \
+	TOP_NETLIST=$(MODEL_VS_FLAT_TOP_VIEWS)/$(TOP).v TOP_SPEF=$(MODEL_VS_FLAT_TOP_VIEWS)/$(TOP).spef \
+	TILE_LIB=$(MODEL_VS_FLAT_TILE_VIEWS)/anc_tile_$(2).lib TILE_NETLIST=$(MODEL_VS_FLAT_TILE_VIEWS)/anc_tile.v \
+	TILE_SPEF=$(MODEL_VS_FLAT_TILE_VIEWS)/anc_tile.spef REPORTS=$(3) $(4) \
+	timeout $(MODEL_VS_FLAT_SECONDS) sta -no_init -threads 1 -exit scripts/model_vs_flat.tcl
+endef
+
+# Each run records its exit status, so that every view and corner is reported
+# before the target fails
+$(MODEL_VS_FLAT)/%.status: FORCE $(foreach corner,$(MODEL_VS_FLAT_CORNERS),$(MODEL_VS_FLAT_LIBS_$(corner)))
+	@mkdir -p $(@D)
+	@rm -f $(@D)/$*.summary $@
+	@$(call model_vs_flat,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),) > $(@D)/$*.log 2>&1; echo $$? > $@
+	@grep -h '^FAIL\|^PASS' $(@D)/$*.log || echo "FAIL $*: no verdict, see $(@D)/$*.log"
+
+# Model and flat side by side, one row per corner and port group
+model-vs-flat: $(addprefix $(MODEL_VS_FLAT)/,$(MODEL_VS_FLAT_RUNS:=.status))
+	@cd $(MODEL_VS_FLAT) && awk ' \
+	  FNR == 1 { next } \
+	  NF != 8 { print "FAIL unparsed line in " FILENAME ": " $$0; bad = 1; next } \
+	  { key = $$2 " " $$3; setup[$$1, key] = $$5; hold[$$1, key] = $$7; \
+	    if (!(key in seen)) { seen[key] = 1; keys[++count] = key } } \
+	  END { \
+	    format = "%-6s %-24s %12s %11s %11s %10s\n"; \
+	    printf format, "corner", "group", "model_setup", "flat_setup", "model_hold", "flat_hold"; \
+	    for (i = 1; i <= count; i++) { \
+	      split(keys[i], field, " "); \
+	      if (!(("model", keys[i]) in setup) || !(("flat", keys[i]) in setup)) { \
+	        print "FAIL " keys[i] ": model or flat figures missing"; bad = 1; continue } \
+	      printf format, field[1], field[2], setup["model", keys[i]], setup["flat", keys[i]], \
+	        hold["model", keys[i]], hold["flat", keys[i]] } \
+	    exit bad }' $(MODEL_VS_FLAT_RUNS:=.summary) > table.txt; status=$$?; cat table.txt; exit $$status
+	@cd $(MODEL_VS_FLAT) && for run in $(MODEL_VS_FLAT_RUNS); do echo "$$run $$(grep -h '^slew:' $$run.log)"; done
+	@failed=$$(cd $(MODEL_VS_FLAT) && grep -Lx 0 $(MODEL_VS_FLAT_RUNS:=.status)); \
+	  [ -z "$$failed" ] || { echo "model against flat failed: $$failed"; exit 1; }
+
+# Broken inputs: the tile's Liberty missing, and the est pins taken out of
+# timing by a false path, which leaves that group with no paths
+MODEL_VS_FLAT_BAD := $(MODEL_VS_FLAT)/bad
+
+checks-bad-model-vs-flat: $(SS_LIBS)
+	@mkdir -p $(MODEL_VS_FLAT_BAD)
+	printf 'set_false_path -through [get_pins {g_tile*/est*}]\n' > $(MODEL_VS_FLAT_BAD)/no_est.sdc
+	$(call expect_failure,$(call model_vs_flat,model,ss,$(MODEL_VS_FLAT_BAD)/missing,TILE_LIB=$(MODEL_VS_FLAT_BAD)/none.lib),$(MODEL_VS_FLAT_BAD)/missing.log,FAIL input: missing)
+	$(call expect_failure,$(call model_vs_flat,model,ss,$(MODEL_VS_FLAT_BAD)/no_paths,SDC_OVERRIDE=$(MODEL_VS_FLAT_BAD)/no_est.sdc),$(MODEL_VS_FLAT_BAD)/no_paths.log,FAIL group est: no setup paths)

@@ -1,0 +1,2 @@
+# Misspelled option of one supply set
+/^create_supply_set SS_NB /s/-function {ground/-functon {ground/

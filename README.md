@@ -19,25 +19,19 @@ column at mid-height.
 
 ## Status
 
-Both levels are routed to GDS from the frozen RTL. The tile `anc_tile`
-is **signed off**: `signoff run signoff/anc_tile.toml` gives SIGNOFF PASS
-(run `build/signoff_anc_tile`, on the RTL of commit `fffd7b8` and the tile
-layout of commit `dbf3d67`, `runs/tile_backend.rst`). The top
-`picrite_anc` is **signed off at its own level** as well: `signoff run
-signoff/picrite_anc.toml` gives SIGNOFF PASS with 29 checks passed (run
-`build/signoff_picrite_anc`, layout built by the flow of commit `9799a7f`
-through its ECO stage, which moved two tile clock gates to LVT for slew).
-The records are `runs/top_signoff.rst` and `runs/signoff.csv`. These runs
-were made stage by stage in one working session; a single clean `make
-signoff` from an empty `build/` has not been run on this commit.
-
-The design as a whole is **not signed off**: the project's flat timing
-check (`make check-flat-timing`) fails at FF, by -13.8 ps of hold on the
-ADC sample inputs and -5.4 ps on one tile-to-spine path, while every
-hierarchical timing check passes. `signoff/pending` lists it with its
-cause, together with a limit that adds 3 mW to the SRAM's Liberty power
-where the specification says to use 3 mW in all. Every other own check
-passes on the final layout of both levels.
+Both levels are routed to GDS from the frozen RTL. This commit holds the
+closure of flat timing: each tile's clock gate is placed beside the tile's
+clock pin, sized for a 45 ps slew budget and delayed until the tile's
+registers meet the top's, the tile is closed with a 15 ps hold margin and
+the clock that the top delivers, and the tile's timing views carry slew
+limits on their inputs and no on-chip variation of their own. On
+development databases made stage by stage with this flow, every own check
+passes, flat timing included, and the tile's sign-off gives SIGNOFF PASS
+(`runs/closure.rst`). The figures in the table below are still those of
+commit `65ca8f0`, the last commit whose sign-off runs were recorded, and
+the design is **not signed off** until one clean `make signoff` from an
+empty `build/` gives SIGNOFF PASS at both levels with every own check
+passing.
 
 The RTL is frozen at commit `fffd7b8` (see the plan's RTL freeze section).
 
