@@ -552,8 +552,10 @@ top's registers at SS. The buffers and the tile's tree scale differently
 with the corner, so at FF the tiles stay up to 20 ps early. Both corners
 are timed with the tile's models, so the top's repair sees that offset. On
 the routed top every gate is an ICGx3 with 37 to 40 ps at its tile's pin at
-SS, and the tiles' registers lie between 13 ps early and 18 ps late at SS
-(the closure record in ``runs/``).
+SS, and by the tile model the tiles' registers lie between 13 ps early
+and 18 ps late at SS. Flat timing reads them about 21 ps early on average
+at SS and 26 ps at FF, a difference that the closure record in ``runs/``
+lists as open.
 
 Hold inside the tile is closed with a margin of 15 ps. 8 ps serve the tile
 alone, as in the top. The other 7 ps cover the difference between the tile

@@ -207,6 +207,181 @@ Before and after
      - +21.0 ps, +6.6 ps
      - +21.7 ps, +12.8 ps
 
-What was not run: the development top was not signed off with DRC before
-the clean run below, and the model's hold optimism on the tile outputs was
-measured but not removed.
+Open points. The model's hold optimism on the tile outputs was measured
+but not removed. The balance is judged by the tile model's insertion delay:
+flat timing puts the tiles' registers on average 20.7 ps ahead of the
+top's at SS and 25.9 ps at FF (``flat_func_*.clocks.rpt``), where the
+model's view gives 13 ps ahead to 18 ps behind. The cause of that
+difference was not traced; flat timing passes with it.
+
+Clean run
+---------
+
+``make signoff`` ran once in a fresh clone of commit ``30690c3``, with an
+empty ``build/``, an empty ``HOME``, and the flow's thread count pinned at
+8, from 07:45 to 09:41 (116 minutes). The command was::
+
+   git clone <checkout> clean && cd clean
+   env -i HOME=<empty folder> PATH=$PATH FLOW_HOME=/opt/orfs/flow PYTHON_EXE=/opt/eda/bin/python3 make signoff
+
+It ended with exit status 0. Every database and view it built is byte for
+byte the same as the development run's (``6_final.odb`` of both levels and
+the tile's timing models were compared with ``cmp``), so the figures above
+are also this run's.
+
+.. list-table:: Time per stage (minutes, from the log times)
+   :header-rows: 1
+
+   * - Stage
+     - Tile
+     - Top
+   * - synthesis, floorplan
+     - 2
+     - 1
+   * - placement
+     - 3
+     - 5
+   * - clock tree
+     - 2
+     - 3
+   * - global route
+     - 2
+     - 1.5
+   * - detailed route
+     - 22.5
+     - 33
+   * - ECO
+     - \-
+     - 1
+   * - final, GDS, views and timing reports
+     - 7
+     - 5.5
+   * - sign-off run (beside the top's flow, and beside the own checks)
+     - 13
+     - 29
+   * - own checks, ``make -j4 checks``
+     - \-
+     - 25
+
+The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS anc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS picrite_anc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS SLVT share 19.54% is at most 25%
+   PASS SLVT share 9.82% is at most 25%
+   PASS isolation
+   PASS UPF constraints/picrite_anc_domains.upf against build/picrite_anc/6_final.odb
+   PASS UPF supplies of constraints/picrite_anc.upf against build/picrite_anc/6_final.odb
+   PASS scan shift, 4 chains
+   PASS scan shift, 36 chains
+   PASS four-state reset
+   PASS isolated top with unknown tiles
+   PASS flat timing func ss
+   PASS flat timing shift ss
+   PASS flat timing tiles_off ss
+   PASS flat timing func ff
+   PASS flat timing shift ff
+   PASS flat timing tiles_off ff
+   PASS model against flat, model ss
+   PASS model against flat, model ff
+   PASS model against flat, flat ss
+   PASS model against flat, flat ff
+   PASS idle power
+   handed off 23 files to build/handoff, commit 30690c3
+
+Setup and hold of the clean run (ps), from the two sign-off reports and
+the flat check. Flat timing covers SS and FF only. "Inside tiles" is the
+worst path between registers of one tile, timed flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Mode
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+   * - anc_tile
+     - func
+     - +21.7
+     - +25.4
+     - +274.2
+     - +22.6
+     - +358.7
+     - +12.8
+   * - anc_tile
+     - shift
+     - +9,021.7
+     - +25.4
+     - +9,274.3
+     - +22.6
+     - +9,358.7
+     - +12.8
+   * - picrite_anc
+     - func
+     - +24.0
+     - +23.0
+     - +247.3
+     - +11.6
+     - +344.6
+     - +3.4
+   * - picrite_anc
+     - shift
+     - +415.1
+     - +23.0
+     - +563.7
+     - +11.6
+     - +644.6
+     - +3.4
+   * - picrite_anc
+     - tiles_off
+     - +87.3
+     - +23.0
+     - +294.8
+     - +11.6
+     - +344.6
+     - +3.4
+   * - flat
+     - func
+     - +24.0
+     - +23.0
+     - \-
+     - \-
+     - +312.4
+     - +3.4
+   * - flat
+     - shift
+     - +428.0
+     - +23.0
+     - \-
+     - \-
+     - +667.6
+     - +3.4
+   * - flat
+     - tiles_off
+     - +27.0
+     - +23.0
+     - \-
+     - \-
+     - +312.4
+     - +3.4
+   * - flat, inside tiles
+     - every mode
+     - \-
+     - +30.6
+     - \-
+     - \-
+     - \-
+     - +12.8
+
+Static IR drop at the workload's power: tile VDD 0.27% and VSS 0.31%, top
+VDD_NB 0.68%, VDD_AON 1.49% and VSS 0.75%. Added per rail and scaled to
+1.25 times the workload, VDD_NB reaches 1.19%, VDD_AON 1.86% and VSS 1.33%,
+against 3%. The maps of this run are ``anc_tile_ir_*.png`` and
+``picrite_anc_ir_*.png`` beside this record, and the layout pictures
+``anc_tile_final.png`` and ``picrite_anc_final.png``.

@@ -198,3 +198,13 @@ records beside this file give the reports behind each row.
      - \-
      - \-
      - closure.rst
+   * - clean ``make signoff`` of commit 30690c3
+     - both
+     - GDS, SIGNOFF PASS at both levels, every own check passes
+     - +21.7 tile, +24.0 top
+     - 0
+     - +12.8 tile, +3.4 top
+     - 0
+     - 0
+     - 4,268 and 53,292 um2
+     - closure.rst

@@ -72,3 +72,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the four chains, whose outputs the RTL ties low"
+
+# Committed abstract and timing models, written by make tile-views-final and copied by make views-commit
+[[rebuilt]]
+committed = "views/anc_tile/anc_tile.lef"
+built = "build/anc_tile/views/final/anc_tile.lef"
+
+[[rebuilt]]
+committed = "views/anc_tile/anc_tile_ss.lib"
+built = "build/anc_tile/views/final/anc_tile_ss.lib"
+
+[[rebuilt]]
+committed = "views/anc_tile/anc_tile_tt.lib"
+built = "build/anc_tile/views/final/anc_tile_tt.lib"
+
+[[rebuilt]]
+committed = "views/anc_tile/anc_tile_ff.lib"
+built = "build/anc_tile/views/final/anc_tile_ff.lib"

@@ -121,3 +121,20 @@ sources.VSS = [["M9", 13.472, 71.23], ["M9", 13.472, 75.23], ["M9", 13.472, 79.2
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ alike, so only htrans[1] (active transfer) is read"
+
+# Committed abstract and timing models, written by make top-views-final and copied by make views-commit
+[[rebuilt]]
+committed = "views/picrite_anc/picrite_anc.lef"
+built = "build/picrite_anc/views/final/picrite_anc.lef"
+
+[[rebuilt]]
+committed = "views/picrite_anc/picrite_anc_ss.lib"
+built = "build/picrite_anc/views/final/picrite_anc_ss.lib"
+
+[[rebuilt]]
+committed = "views/picrite_anc/picrite_anc_tt.lib"
+built = "build/picrite_anc/views/final/picrite_anc_tt.lib"
+
+[[rebuilt]]
+committed = "views/picrite_anc/picrite_anc_ff.lib"
+built = "build/picrite_anc/views/final/picrite_anc_ff.lib"

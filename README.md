@@ -19,58 +19,61 @@ column at mid-height.
 
 ## Status
 
-Both levels are routed to GDS from the frozen RTL. This commit holds the
-closure of flat timing: each tile's clock gate is placed beside the tile's
-clock pin, sized for a 45 ps slew budget and delayed until the tile's
-registers meet the top's, the tile is closed with a 15 ps hold margin and
-the clock that the top delivers, and the tile's timing views carry slew
-limits on their inputs and no on-chip variation of their own. On
-development databases made stage by stage with this flow, every own check
-passes, flat timing included, and the tile's sign-off gives SIGNOFF PASS
-(`runs/closure.rst`). The figures in the table below are still those of
-commit `65ca8f0`, the last commit whose sign-off runs were recorded, and
-the design is **not signed off** until one clean `make signoff` from an
-empty `build/` gives SIGNOFF PASS at both levels with every own check
-passing.
-
-The RTL is frozen at commit `fffd7b8` (see the plan's RTL freeze section).
+Both levels are routed to GDS from the frozen RTL (commit `fffd7b8`, see
+the plan's RTL freeze section), and the design is **signed off**: one
+`make signoff` in a fresh clone of commit `30690c3`, from an empty
+`build/` and an empty `HOME`, gave SIGNOFF PASS at both levels and every
+own check passed, flat timing in every mode and corner included. The
+figures below come from that run (`runs/closure.rst`, section Clean run);
+the sign-off runs are recorded in `runs/signoff.csv`. Nothing is pending in
+`signoff/pending`.
 
 | Target | Limit | Measured | Level, run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 | bench, workload run |
 | Loop latency | at most 14 cycles | 11 | bench, latency run |
-| Setup, every mode, SS | met | +21.0 ps (func) | tile, sign-off |
-| Hold, every mode, SS and FF | met | +6.6 ps (func, FF) | tile, sign-off |
-| Setup, every mode, SS | met | +24.2 ps (func); shift +384.6, tiles_off +48.9 | top, sign-off |
-| Hold, every mode, SS and FF | met | +5.9 ps (FF, every mode); SS +25.5 | top, sign-off |
-| Flat timing, both levels' netlists and SPEF | met | setup met; hold -13.8 ps at FF (inputs), SS met | `make check-flat-timing` |
-| SLVT share | at most 25% | 19.7% | tile, `make check-vt-share-tile` |
-| SLVT share | at most 25% | 10.0% | top, `make check-vt-share-top` |
-| Static IR, tile share | 0.5% at workload power | 0.31% | tile, sign-off |
-| Static IR, top share | 1.9% at workload power | VDD_NB 0.68%, VDD_AON 1.31%, VSS 0.75% | top, sign-off |
-| Static IR, both levels at 1.25x workload | 3% | VDD_NB 1.23%, VDD_AON 1.63%, VSS 1.33% | sum of the two runs |
-| Block power, workload | | 87.3 mW at TT (8 x 9.5 mW tiles) | top, sign-off (tiles from their own run) |
-| Idle power | at most 15% of full load | 13.18% (11.61 of 88.08 mW) | `make check-idle-power` |
+| Setup, every mode, SS | met | +21.7 ps (func), shift +9,021.7 | tile, sign-off |
+| Hold, every mode, SS and FF | met | +12.8 ps (FF, both modes), SS +25.4 | tile, sign-off |
+| Setup, every mode, SS | met | +24.0 ps (func), shift +415.1, tiles_off +87.3 | top, sign-off |
+| Hold, every mode, SS and FF | met | +3.4 ps (FF, every mode), SS +23.0 | top, sign-off |
+| Flat timing, both levels' netlists and SPEF | met in every mode | setup +24.0 ps at SS, hold +3.4 ps at FF, tiles inside +12.8 ps, no slew miss | `make check-flat-timing` |
+| SLVT share | at most 25% | 19.5% | tile, `make check-vt-share-tile` |
+| SLVT share | at most 25% | 9.8% | top, `make check-vt-share-top` |
+| Static IR, tile share | 0.5% at workload power | VDD 0.27%, VSS 0.31% | tile, sign-off |
+| Static IR, top share | 1.9% at workload power | VDD_NB 0.68%, VDD_AON 1.49%, VSS 0.75% | top, sign-off |
+| Static IR, both levels at 1.25x workload | 3% | VDD_NB 1.19%, VDD_AON 1.86%, VSS 1.33% | sum of the two runs |
+| Block power, workload | | 87.6 mW at TT (8 x 9.5 mW tiles) | top, sign-off (tiles from their own run) |
+| Idle power | at most 15% of full load | 13.18% (11.66 of 88.48 mW) | `make check-idle-power` |
 | Isolation netlist check | every tile output clamped | 800 of 800 | `make check-isolation` |
-| UPF read against the layout | domains, rails and clamps | passed | `make check-upf` |
+| UPF against the layout | domains, rails, clamps and supplies | passed | `make check-upf`, `make check-upf-supply` |
 | Four-state top, tile outputs unknown, isolation on | output equals delayed input | passed on the final netlist | `make check-iso-x` |
 | Four-state reset, no control output unknown | pass | passed on the final netlist | `make check-xreset` |
 | Scan shift through every chain | every chain shifts | 4 tile chains and 36 top chains | `make check-scan-shift` |
-| MBIST and state restore on the final netlist | pass | passed | sign-off gatesim, mbist and power_cycle runs |
+| MBIST and state restore on the final netlist | pass | passed from four start states | sign-off gatesim, mbist and power_cycle runs |
 | Coverage, lines and branches | 90% | 99.6% and 99.6% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 97% and 95% | sign-off, `runs/mutants.rst` |
+| Outline | tile at most 4,270 um2, die at most 53,300 um2 | 4,268 um2 (46.2 x 92.3 um), 53,292 um2 (131.8 x 404.5 um) | sign-off goals |
 
 The tile has 19,291 cells at synthesis with one notch per tile (the
-two-notch tile had 37,685, see `runs/tile_notches.rst`): 2,300 um2 of
-cells, a 46.2 x 92.3 um outline at 58%, and a 131.8 x 404.5 um die. The
-top has 9,715 cells of its own at synthesis and 10,432 placed.
+two-notch tile had 37,685, see `runs/tile_notches.rst`) and 2,313 um2 of
+cells at 58%. The top has 9,715 cells of its own at synthesis and 10,577
+placed, at 71%. Each tile's clock gate stands beside the tile's clock pin
+and gives it 37 to 40 ps of slew at SS, against a budget of 45 ps (the
+plan's section Clock tree).
 
-IR maps of both rails from the top's sign-off run are in `runs/`
-(`picrite_anc_ir_*.png`, drawn by `make ir-maps`). The SDC sets no
+IR maps of every rail at both levels are drawn by `make ir-maps` from the
+two sign-off runs; those of the clean run are in `runs/`. The SDC sets no
 clock-path slew limit, so no clock slew check of the project's own
-applies; sign-off's own check reads 31 ps at TT at the worst clock pin. The
-bad-input runs of the checks (`make checks-bad`) were last made on earlier
-databases of this session, not on the final ones.
+applies.
+
+Known weaknesses, listed in the closure record: the tile's timing model
+reads hold on its outputs 17 ps better than flat timing at FF (one arc per
+output, from the latest clock branch), so the flat check is what holds
+those paths; the SRAM has a typical-only model, so every figure that
+touches it is an estimate; the kit's extraction rules hold one corner, so
+each level has one SPEF; OpenROAD's UPF reader takes no supply commands, so
+no tool of the kit reads the UPF's supply half, which the project's own
+`make check-upf-supply` holds against the routed top instead.
 
 ## Layout of the repository
 
@@ -83,9 +86,10 @@ databases of this session, not on the final ones.
 | `tests/` | model unit tests, the sample-path vectors, and the benches and fault inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (func, shift, tiles_off), and the UPF |
 | `flow/` | the OpenROAD and Yosys stages, Python on OpenDB for floorplan, pins, scan and bumps, and the make rules |
-| `scripts/` | the project's own checks: floorplan, isolation, SLVT share, flat timing, idle power, IR maps |
+| `scripts/` | the project's own checks: floorplan, isolation, SLVT share, UPF supplies, flat timing, model against flat, idle power, IR maps, and the hand-off manifest |
 | `signoff/` | sign-off configuration of each level, the locked limits, and the pending list |
 | `runs/` | run records, the table of runs, `signoff.csv`, layout pictures and IR maps |
+| `views/` | the LEF abstracts and Liberty models of both levels, generated by `make views-commit` and checked by sign-off against fresh ones |
 
 ## Tools
 
@@ -103,7 +107,8 @@ make tile-final     # tile to GDS; tile-views-final writes its views
 make top-final      # top to GDS on the routed tile's views, through its ECO stage
 make top-views-final  # the top's netlist, SPEF, LEF and Liberty
 make checks         # the project's own checks (checks-bad feeds each a broken input)
-make signoff        # rebuild both levels, run both sign-off runs, the IR maps and the own checks (hours)
+make handoff        # GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in build/handoff, with a manifest
+make signoff        # rebuild both levels, run both sign-off runs, the own checks, the hand-off and the IR maps (about 2 hours on 8 threads)
 ```
 
 `build/` is kept out of the repository. `make ci` runs the model's unit
