@@ -385,3 +385,31 @@ VDD_NB 0.68%, VDD_AON 1.49% and VSS 0.75%. Added per rail and scaled to
 against 3%. The maps of this run are ``anc_tile_ir_*.png`` and
 ``picrite_anc_ir_*.png`` beside this record, and the layout pictures
 ``anc_tile_final.png`` and ``picrite_anc_final.png``.
+
+Bad inputs and release runs
+---------------------------
+
+After the clean run, ``make -k checks-bad`` ran in the same clone on its
+final databases. Each of the 30 broken inputs made its check fail with the
+expected message (exit status 0), among them::
+
+   failed as expected: FAIL g_tile\[2\].u_tile/est[5] reaches _14001_/A (MAJx2_ASAP7_75t_SL) without a clamp
+   failed as expected: FAIL scan shift, 32 of 36 chains
+   failed as expected: FAIL slew: 465688 pins over their max_transition in func_ss, listed in build/checks/flat/bad/slew/flat_func_ss.slew.rpt
+   failed as expected: FAIL idle power 100.00% of full load, above 15.0%
+   failed as expected: FAIL group est: no setup paths
+
+The release commit adds only the committed views, the ``[[rebuilt]]``
+entries and documents to commit ``30690c3``, so nothing that the build
+reads changed and the clean run's databases serve. ``signoff run
+--release`` then ran at both levels in the clone, checked out at the
+release commit, with an empty ``HOME``:
+
+.. code-block:: text
+
+   signoff run signoff/anc_tile.toml --release
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   SIGNOFF PASS anc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   signoff run signoff/picrite_anc.toml --release
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   SIGNOFF PASS picrite_anc: 31 passed; not applicable: frozen, antenna, faults

@@ -75,6 +75,24 @@ each level has one SPEF; OpenROAD's UPF reader takes no supply commands, so
 no tool of the kit reads the UPF's supply half, which the project's own
 `make check-upf-supply` holds against the routed top instead.
 
+## Release
+
+Release 1.0 is commit `bbf3a52`. It differs from commit `30690c3`, whose
+clean `make signoff` is described above, only by the committed views under
+`views/`, their `[[rebuilt]]` entries and documents, so that run's
+databases serve it. `signoff run --release` on them, in the clean clone
+checked out at `bbf3a52` with an empty `HOME`, gave:
+
+```
+SIGNOFF PASS anc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF PASS picrite_anc: 31 passed; not applicable: frozen, antenna, faults
+```
+
+Both runs passed `rebuilt` (4 of 4 views each). The hand-off views are
+built by `make handoff` (the clean run handed off 23 files with a
+manifest), and the integration notes in `doc/integration.rst` describe
+them.
+
 ## Layout of the repository
 
 | Path | Content |
