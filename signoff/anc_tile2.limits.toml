@@ -22,3 +22,8 @@ name = "clk_smp"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline of the derivative: the synthesized two-notch tile at 58% utilization, a 2:1 rectangle of 63.504 x 126.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 8060

@@ -75,3 +75,8 @@ min = 4.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 14
+
+# die of the derivative: two columns of four two-notch tiles beside the spine, 166.32 x 542.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 90270
