@@ -658,7 +658,7 @@ enables. ``make PRODUCT=picrite_anc16`` builds the derivative in
      - ``0x414E_4301``
      - ``0x414E_4302``
    * - Tile cells at synthesis
-     - 19,291
+     - 19,291 (release 1.0), 19,166 (release 1.0.1)
      - 36,726
    * - Tile flops
      - 1,076

@@ -198,7 +198,7 @@ TOP_REPAIR_DONT_USE :=
 # run ahead of the top's, and the buffer that delays them
 TOP_TILE_CLOCK_SLEW := 45
 TOP_TILE_CLOCK_TOLERANCE := 10
-TOP_TILE_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+TOP_TILE_CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 TOP_LATE_SETTINGS = $(TOP_SETTINGS) CTS=$(TOP_CTS_BUFFERS)/$(TOP_CTS_ROOT_BUFFER)/$(TOP_CTS_CLUSTER_SIZE)/$(TOP_CTS_CLUSTER_DIAMETER) \
@@ -228,6 +228,28 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/.stamp/cts
 	@head -4 $(TOP_BUILD)/reports/4_cts.rpt
 	@cat $(TOP_BUILD)/reports/4_cts_arrival.rpt
 
+# Tile clocks balanced again at both corners, for a design that sets the
+# clock-wire capacitance of the spine's trunks: the tree's delay buffers off
+# the tile gates, new ones by the window, then hold repair. The global route
+# starts from this stage's database.
+TOP_CTS_OUT := $(if $(TOP_TILE_CLOCK_TRUNK_C),4_1_tile_clocks,4_cts)
+TOP_TILE_CLOCK_ENV = TILE_CLOCK_TRUNK_C=$(TOP_TILE_CLOCK_TRUNK_C) TILE_CLOCK_LEAF_C=$(TOP_TILE_CLOCK_LEAF_C) \
+  TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) TILE_CLOCK_LATE=$(TOP_TILE_CLOCK_LATE) \
+  TILE_CLOCK_BUFFER=$(TOP_TILE_CLOCK_BUFFER) TILE_CLOCK_MAX_BUFFERS=$(TOP_TILE_CLOCK_MAX_BUFFERS)
+
+.PHONY: top-tile-clocks
+top-tile-clocks: $(TOP_BUILD)/4_1_tile_clocks.odb
+
+$(TOP_BUILD)/.stamp/tile_clocks: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call hash_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_TILE_LIBS) flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/stage_report.tcl \
+	  flow/top/clock_report.tcl flow/top/tile_clocks.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_TILE_CLOCK_ENV))
+
+$(TOP_BUILD)/4_1_tile_clocks.odb: $(TOP_BUILD)/.stamp/tile_clocks
+	$(TOP_LATE_ENV) $(TOP_TILE_CLOCK_ENV) STAGE_IN=$(TOP_BUILD)/4_cts.odb STAGE_OUT=$@ \
+	$(OPENROAD_TOP) -log $(TOP_LOG)/4_1_tile_clocks.log flow/top/tile_clocks.tcl
+	@cat $(TOP_BUILD)/reports/4_1_tile_clocks_balance.rpt
+	@cat $(TOP_BUILD)/reports/4_1_tile_clocks_arrival.rpt
+
 # Setup and hold of every sign-off mode at each corner, one corner a session
 TOP_MODE_STAGE ?= 4_cts
 TOP_MODE_PARASITICS ?= placement
@@ -246,13 +268,13 @@ top-late-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/.stamp/global_route: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call hash_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_TILE_LIBS) flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/stage_report.tcl flow/top/clock_report.tcl \
+$(TOP_BUILD)/.stamp/global_route: $(TOP_BUILD)/$(TOP_CTS_OUT).odb FORCE
+	$(call hash_stamp,$(TOP_BUILD)/$(TOP_CTS_OUT).odb $(TOP_TILE_LIBS) flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/stage_report.tcl flow/top/clock_report.tcl \
 	  flow/global_route.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) LIMITS=$(TOP_ROUTE_SETUP_LIMIT)/$(TOP_ROUTE_HOLD_LIMIT))
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/.stamp/global_route
 	$(TOP_LATE_ENV) ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) ROUTE_HOLD_LIMIT=$(TOP_ROUTE_HOLD_LIMIT) \
-	STAGE_IN=$(TOP_BUILD)/4_cts.odb STAGE_OUT=$@ \
+	STAGE_IN=$(TOP_BUILD)/$(TOP_CTS_OUT).odb STAGE_OUT=$@ \
 	$(OPENROAD_TOP) -log $(TOP_LOG)/5_1_global_route.log flow/global_route.tcl
 	@grep -A12 GRT-0096 $(TOP_BUILD)/reports/5_1_global_route_overflow.rpt
 	@head -4 $(TOP_BUILD)/reports/5_1_global_route.rpt

@@ -28,3 +28,19 @@ TOP_ECO_BLOCK_LATE := 25
 # LVT like the top's tree, so that its delay scales between SS and FF as the
 # tree does (the tree's RVT delay buffers lose half their delay at FF)
 TOP_ECO_BLOCK_BUFFER := BUFx2_ASAP7_75t_L
+
+# Tile clocks at the tree: the tree's balance with LVT delay buffers, then a
+# stage that balances each tile gate again at both corners
+# (flow/top/tile_clocks.tcl). Its clock wires take the capacitance per micron
+# that the extraction of the routed top of release candidate 80cd9b1 gave:
+# 0.093 to 0.106 fF/um on the long trunks in the spine that feed the outer
+# tile gates, 0.14 on average over all clock nets. With 0.095 for the tile
+# side and 0.13 for the register side, the estimate on that routed database
+# put every tile within 4 ps of the extracted offsets at both corners.
+TOP_TILE_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+TOP_TILE_CLOCK_TRUNK_C := 0.095
+TOP_TILE_CLOCK_LEAF_C := 0.13
+TOP_TILE_CLOCK_EARLY := 10
+TOP_TILE_CLOCK_LATE := 25
+TOP_TILE_CLOCK_BUFFER := BUFx2_ASAP7_75t_L
+TOP_TILE_CLOCK_MAX_BUFFERS := 10
