@@ -235,7 +235,8 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/.stamp/cts
 TOP_CTS_OUT := $(if $(TOP_TILE_CLOCK_TRUNK_C),4_1_tile_clocks,4_cts)
 TOP_TILE_CLOCK_ENV = TILE_CLOCK_TRUNK_C=$(TOP_TILE_CLOCK_TRUNK_C) TILE_CLOCK_LEAF_C=$(TOP_TILE_CLOCK_LEAF_C) \
   TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) TILE_CLOCK_LATE=$(TOP_TILE_CLOCK_LATE) \
-  TILE_CLOCK_BUFFER=$(TOP_TILE_CLOCK_BUFFER) TILE_CLOCK_MAX_BUFFERS=$(TOP_TILE_CLOCK_MAX_BUFFERS)
+  TILE_CLOCK_BUFFER=$(TOP_TILE_CLOCK_BUFFER) TILE_CLOCK_MAX_BUFFERS=$(TOP_TILE_CLOCK_MAX_BUFFERS) \
+  TILE_CLOCK_GATE_VT=$(TOP_TILE_CLOCK_GATE_VT)
 
 .PHONY: top-tile-clocks
 top-tile-clocks: $(TOP_BUILD)/4_1_tile_clocks.odb
@@ -292,7 +293,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.stamp/route
 # and repair of what is left beyond the margins, with the placed cells held
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 TOP_ECO_SETUP_MARGIN := 2
-TOP_ECO_HOLD_MARGIN := 2
+TOP_ECO_HOLD_MARGIN ?= 2
 TOP_ECO_INPUT_HOLD_MARGIN := 20
 # Below the SS Liberty limit of 320 ps on every clock-tree output
 TOP_ECO_CLOCK_SLEW := 290
@@ -317,29 +318,26 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/.stamp/eco
 	  $(OPENROAD_TOP) -log $(TOP_LOG)/5_3_eco_swaps.log flow/top/eco_swaps.tcl; fi
 	@cat $(TOP_BUILD)/reports/5_3_eco.rpt
 
-# Late repair on the ECO's database, for a design that sets its thresholds:
-# tile clock balance on the routed parasitics (the touched clock nets routed
-# again), then slew and hold by threshold swaps. The ECO's reroute can leave
-# a long net a few ps over the slew limit.
+# Late stage on the ECO's database, for a design that sets its thresholds:
+# a check of the tile clocks on the routed parasitics, which stops the flow
+# when a tile lies outside the window, then slew and hold by threshold
+# swaps. The ECO's reroute can leave a long net a few ps over the slew limit.
 TOP_ECO_OUT := $(if $(TOP_ECO_DATA_SLEW),5_4_slew,5_3_eco)
 
 $(TOP_BUILD)/.stamp/slew: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call hash_stamp,$(TOP_BUILD)/5_3_eco.odb flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/top/clock_report.tcl \
-	  flow/top/eco_balance.tcl flow/top/spef.tcl flow/top/eco_slew.tcl flow/top/hold_swaps.tcl $(TOP_SDC),\
-	  $(TOP_LATE_SETTINGS) LATE=$(TOP_ECO_BLOCK_EARLY)/$(TOP_ECO_BLOCK_LATE)/$(TOP_ECO_BLOCK_BUFFER)/$(TOP_ECO_DATA_SLEW)/$(TOP_ECO_SETUP_MARGIN)/$(TOP_ECO_HOLD_MARGIN)/$(TOP_ECO_INPUT_HOLD_MARGIN) $(RCX_RULES))
+	  flow/top/eco_balance.tcl flow/top/eco_slew.tcl flow/top/hold_swaps.tcl $(TOP_SDC),\
+	  $(TOP_LATE_SETTINGS) LATE=$(TOP_ECO_BLOCK_EARLY)/$(TOP_ECO_BLOCK_LATE)/$(TOP_ECO_DATA_SLEW)/$(TOP_ECO_SETUP_MARGIN)/$(TOP_ECO_HOLD_MARGIN)/$(TOP_ECO_INPUT_HOLD_MARGIN) $(RCX_RULES))
 
 $(TOP_BUILD)/5_4_slew.odb: $(TOP_BUILD)/.stamp/slew
-	$(TOP_LATE_ENV) SPEF=$$(ls $(TOP_BUILD)/5_3_eco.spef 2>/dev/null || echo $(TOP_BUILD)/5_route.spef) \
-	ECO_BLOCK_EARLY=$(TOP_ECO_BLOCK_EARLY) ECO_BLOCK_LATE=$(TOP_ECO_BLOCK_LATE) ECO_BLOCK_BUFFER=$(TOP_ECO_BLOCK_BUFFER) \
-	ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) \
-	STAGE_IN=$(TOP_BUILD)/5_3_eco.odb STAGE_OUT=$(TOP_BUILD)/5_4_balance.odb \
-	$(OPENROAD_TOP) -log $(TOP_LOG)/5_4_balance.log flow/top/eco_balance.tcl
-	@cat $(TOP_BUILD)/reports/5_4_balance.rpt
-	STAGE_IN=$(TOP_BUILD)/5_4_balance.odb SPEF=$(TOP_BUILD)/5_4_balance.spef RCX_RULES=$(RCX_RULES) \
-	$(OPENROAD_TOP) -log $(TOP_LOG)/5_4_spef.log flow/top/spef.tcl
-	$(TOP_LATE_ENV) SPEF=$(TOP_BUILD)/5_4_balance.spef \
+	spef=$$(ls $(TOP_BUILD)/5_3_eco.spef 2>/dev/null || echo $(TOP_BUILD)/5_route.spef); \
+	$(TOP_LATE_ENV) SPEF=$$spef ECO_BLOCK_EARLY=$(TOP_ECO_BLOCK_EARLY) ECO_BLOCK_LATE=$(TOP_ECO_BLOCK_LATE) \
+	STAGE_IN=$(TOP_BUILD)/5_3_eco.odb $(OPENROAD_TOP) -log $(TOP_LOG)/5_4_balance.log flow/top/eco_balance.tcl \
+	  || { cat $(TOP_BUILD)/reports/5_4_balance.rpt; exit 1; }; \
+	cat $(TOP_BUILD)/reports/5_4_balance.rpt; \
+	$(TOP_LATE_ENV) SPEF=$$spef \
 	ECO_DATA_SLEW=$(TOP_ECO_DATA_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) STAGE_IN=$(TOP_BUILD)/5_4_balance.odb STAGE_OUT=$@ \
+	ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) STAGE_IN=$(TOP_BUILD)/5_3_eco.odb STAGE_OUT=$@ \
 	$(OPENROAD_TOP) -log $(TOP_LOG)/5_4_slew.log flow/top/eco_slew.tcl
 	@cat $(TOP_BUILD)/reports/5_4_slew.rpt
 

@@ -1,25 +1,14 @@
 # Tile clocks balanced at both corners once the tree is built
 #
-# The tree's own balance (block_clocks.tcl) delays each tile clock gate
-# until its tile's registers are no more than a tolerance ahead of the top's
-# registers at SS, on the placement estimate of a clock wire. The routed
-# derivative showed two faults in that (runs/sixteen_signoff.rst, "Tile
-# clock balance"):
-#  - balanced at SS alone, the tiles run 16 to 38 ps ahead at FF, since
-#    delay cells lose about half their delay there while the top's tree
-#    loses less;
-#  - the estimate gives every clock wire one capacitance per micron. The
-#    extraction of the routed top gave the long trunks in the spine, which
-#    feed the tile gates of the outer rows, much less than that, and the
-#    register tree's short nets among the logic more: after routing the
-#    outer tiles moved about 30 ps further ahead than the inner ones.
-# This stage takes the tree's delay buffers off the tile gates and balances
-# each gate again at both corners, with the tile's side and the register
-# side each timed with the clock-wire capacitance that the extraction gave
-# for its kind of net. Buffers are added one at a time in front of the gate
-# while the tile is ahead at FF; the count kept is the one with the smallest
-# offsets against the window (TILE_CLOCK_EARLY ps ahead at FF, TILE_CLOCK_LATE
-# ps behind at SS). Hold is then repaired as after the tree.
+# The tree's own balance delays each tile gate at SS alone, on one clock
+# wire capacitance for every net. Routed, the tiles then ran up to 38 ps
+# ahead of the top's registers at FF, and the outer rows, fed by long trunks
+# in the spine whose extracted capacitance is well below the estimate, ran
+# about 30 ps further ahead than the inner ones. Here the tree's delay
+# buffers come off the tile gates and each gate gets a new chain, added one
+# buffer at a time while its tile is ahead at FF, then trimmed by flavour.
+# The tile side is timed with the trunks' capacitance and the register side
+# with that of the leaf nets. Hold is repaired afterwards as after the tree.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/vt_share.tcl
@@ -168,13 +157,22 @@ foreach pair [block_clock_gates] {
   }
 }
 utl::info FLW 52 "$removed delay buffers of the tree taken off the tile gates"
+
+# Gates in the chains' flavour. An RVT gate loses half its delay from SS to
+# FF and puts its tile about 7 ps further ahead at FF than at SS.
+foreach pair [block_clock_gates] {
+  set gate [lindex $pair 1]
+  if {[regexp {^(ICGx\d+_ASAP7_75t_)[A-Z]+$} [[$gate getMaster] getName] -> base]} {
+    replace_cell [$gate getName] $base$::env(TILE_CLOCK_GATE_VT)
+  }
+}
 set registers [register_side $root]
 
 # Buffers one at a time in front of each gate while the tile is ahead at
 # FF; the count with the smallest offsets against the window is kept
 set out [open ${report}_balance.rpt w]
 puts $out "Tile clocks against the top's registers (ps; + is behind), trunk C $::env(TILE_CLOCK_TRUNK_C) fF/um, leaf C $::env(TILE_CLOCK_LEAF_C) fF/um"
-puts $out "window: at most $early ahead or behind at FF, $late at SS; buffer $buffer"
+puts $out "window: at most $early ahead or behind at FF, $late at SS; buffer $buffer, gates in $::env(TILE_CLOCK_GATE_VT)"
 puts $out [format "%-34s %9s %9s %7s %9s %9s" "block pin" "tree ss" "tree ff" buffers "ss" "ff"]
 set chains {}
 foreach pair [block_clock_gates] {
