@@ -186,7 +186,7 @@ foreach pair [block_clock_gates] {
     lassign [$gate getLocation] x y
     insert_buffer -buffer_cell $buffer -load_pins [get_pins [$input getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name [$gate getName]_delay -net_name [$gate getName]_delay
+      -buffer_name [$gate getName]_delay -net_name [$gate getName]_delay_net
     lappend added [[[$input getNet] getFirstOutput] getInst]
     set offsets [dict get [tile_offsets $root $insertion $registers] $name]
     lappend tried [list [llength $added] $offsets]
