@@ -72,3 +72,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the four chains of the two-notch tile, whose outputs the RTL ties low"
+
+# Views committed from the release run, held against the ones that sign-off rebuilds
+[[rebuilt]]
+committed = "views/anc_tile2/anc_tile2.lef"
+built = "build/sixteen/anc_tile2/views/final/anc_tile2.lef"
+
+[[rebuilt]]
+committed = "views/anc_tile2/anc_tile2_ss.lib"
+built = "build/sixteen/anc_tile2/views/final/anc_tile2_ss.lib"
+
+[[rebuilt]]
+committed = "views/anc_tile2/anc_tile2_tt.lib"
+built = "build/sixteen/anc_tile2/views/final/anc_tile2_tt.lib"
+
+[[rebuilt]]
+committed = "views/anc_tile2/anc_tile2_ff.lib"
+built = "build/sixteen/anc_tile2/views/final/anc_tile2_ff.lib"

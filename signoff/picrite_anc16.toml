@@ -121,3 +121,20 @@ sources.VSS = [["M9", 30.112, 65.35], ["M9", 30.112, 69.35], ["M9", 30.112, 73.3
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ alike, so only htrans[1] (active transfer) is read"
+
+# Views committed from the release run, held against the ones that sign-off rebuilds
+[[rebuilt]]
+committed = "views/picrite_anc16/picrite_anc16.lef"
+built = "build/sixteen/picrite_anc16/views/final/picrite_anc16.lef"
+
+[[rebuilt]]
+committed = "views/picrite_anc16/picrite_anc16_ss.lib"
+built = "build/sixteen/picrite_anc16/views/final/picrite_anc16_ss.lib"
+
+[[rebuilt]]
+committed = "views/picrite_anc16/picrite_anc16_tt.lib"
+built = "build/sixteen/picrite_anc16/views/final/picrite_anc16_tt.lib"
+
+[[rebuilt]]
+committed = "views/picrite_anc16/picrite_anc16_ff.lib"
+built = "build/sixteen/picrite_anc16/views/final/picrite_anc16_ff.lib"
