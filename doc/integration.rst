@@ -976,6 +976,787 @@ four sessions finds a pin over its max_transition, and flat timing counts
 ``65ca8f0``, before the limit was added, 75 pins at SS and 46 at FF inside
 the tiles were over the kit's limit flat, with the worst at 515 ps.
 
+Sixteen-carrier derivative
+--------------------------
+
+The sixteen-carrier derivative is a second hard macro, ``picrite_anc16``,
+built from the same checkout as release 1.0. It holds eight copies of the
+two-notch tile ``anc_tile2`` in 1.0's arrangement, two columns of four
+tiles beside a central spine with the top's logic and the one 256x64 SRAM.
+Its ports, clocks, modes, port budgets, resets and power sequence are those
+of release 1.0 (``constraints/picrite_anc16.sdc`` sources
+``constraints/picrite_anc.sdc``), so the sections above apply to it except
+where this section says otherwise. Software sees two notches in each tile,
+sixteen in all, and ``ID`` reads ``0x414E_4302`` (the Picrite-ANC
+interface, sections "Top registers" and "Tile registers"). The reasons for
+each change are given in the Picrite-ANC plan, section "Sixteen-carrier
+derivative".
+
+The derivative is release 1.1. Its figures come from the clean run of
+commit ``0e58d16``, one ``make PRODUCT=picrite_anc16 signoff`` in a fresh
+clone from an empty ``build/`` and an empty ``HOME``. Make exited 0, both
+levels gave SIGNOFF PASS with the outline goals met and the committed
+views (``views/anc_tile2/``, ``views/picrite_anc16/``) rebuilt and
+checked, all 20 own checks passed, and 25 files were handed off. The
+run's files are under ``build/sixteen``. The tile is unchanged, and its
+views are byte for byte those of the clean run of commit ``80cd9b1``. The top keeps that run's floorplan and was rebuilt from its
+clock tree onward, so the outline and pins read the same in both runs,
+while timing, clock latency, power and IR drop are new. Each table names
+its run.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The die is 166.32 x 542.7 um (90,261.9 um2), with its origin at the lower
+left corner, against 131.76 x 404.46 um for release 1.0. The tile is
+63.504 x 126.9 um (8,058.7 um2), against 46.224 x 92.34 um. The spine
+(34.992 um), the three channels between the rows (10.188 um each) and the
+margins at the die edge are those of 1.0, so the die grew by twice the
+tile's extra width (17.28 um) and four times its extra height (34.56 um).
+The specification's limits hold the outline as goals, a tile of at most
+8,060 um2 and a die of at most 90,270 um2, which the ``goals`` check of
+each sign-off run meets.
+
+The right column is mirrored (MY), so that every tile's pin edge faces the
+spine. The left column spans x = 2.16 to 65.664 um and the right column
+x = 100.656 to 164.16 um.
+
+.. list-table:: Tile rows of ``picrite_anc16`` (um)
+   :header-rows: 1
+
+   * - Row
+     - Left tile (R0)
+     - Right tile (MY)
+     - Bottom edge
+     - Top edge
+   * - 0
+     - ``g_tile[0].u_tile``
+     - ``g_tile[1].u_tile``
+     - 413.568
+     - 540.468
+   * - 1
+     - ``g_tile[2].u_tile``
+     - ``g_tile[3].u_tile``
+     - 276.48
+     - 403.38
+   * - 2
+     - ``g_tile[4].u_tile``
+     - ``g_tile[5].u_tile``
+     - 139.392
+     - 266.292
+   * - 3
+     - ``g_tile[6].u_tile``
+     - ``g_tile[7].u_tile``
+     - 2.304
+     - 129.204
+
+The SRAM (``u_sram.u_ram``, ``fakeram_256x64``, 16.72 x 42 um, mirrored)
+stands in the spine at x = 69.174 to 85.894 um and y = 250.56 to
+292.56 um. As in 1.0 it is 3.51 um from the left column and reaches across
+the middle channel at mid-height. These positions were read with OpenDB
+from ``build/sixteen/picrite_anc16/6_final.odb`` of the clean run of commit
+``0e58d16``, and are those of the clean run of commit ``80cd9b1``.
+
+Pin positions
+~~~~~~~~~~~~~
+
+``picrite_anc16`` has release 1.0's 265 signal pins on the same edges and
+layers, in the same order, and each is the same 0.4 um stub (0.024 um wide
+on M4 and M5, 0.032 um on M6 and M7). Only the positions differ. The north
+and south groups moved east by 17.28 um, half the extra die width, so that
+they stay centred on the spine. Each west group kept its place within its
+channel and moved north with the channel by 34.56 um a row. Positions are
+pin centres along the edge, in um from the origin, and the last column
+gives the move against the table in Pins.
+
+.. list-table:: ``picrite_anc16`` signal pins, in order along each edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - From
+     - To
+     - Moved by
+   * - north
+     - ``smp_in_data[0]`` to ``[23]``
+     - M5 and M7 alternating, bit 0 on M5
+     - 66.972
+     - 81.872
+     - 17.28 east
+   * - north
+     - ``smp_in_valid``, ``clk_smp``, ``rst_smp_n``
+     - M5, M7, M5
+     - 82.524
+     - 83.820
+     - 17.28 east
+   * - north
+     - ``smp_in_data[24]`` to ``[47]``
+     - M7 and M5 alternating, bit 24 on M7
+     - 84.432
+     - 99.324
+     - 17.28 east
+   * - south
+     - ``smp_out_data[0]`` to ``[23]``
+     - M5 and M7 alternating, bit 0 on M5
+     - 67.020
+     - 82.512
+     - 17.28 east
+   * - south
+     - ``smp_out_valid``
+     - M5
+     - 83.148
+     - 83.148
+     - 17.28 east
+   * - south
+     - ``smp_out_data[24]`` to ``[47]``
+     - M7 and M5 alternating, bit 24 on M7
+     - 83.856
+     - 99.324
+     - 17.28 east
+   * - west, channel below row 2
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 16 to 31
+     - ``scan_in`` on M4, ``scan_out`` on M6
+     - 130.332
+     - 138.256
+     - 34.56 north
+   * - west, middle channel
+     - ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_htrans[0:1]``,
+       ``ahb_hready``, ``ahb_hwrite``, ``ahb_hsize[0:2]``,
+       ``ahb_haddr[0:11]``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - M4 and M6 alternating, ``hclk`` on M4
+     - 267.324
+     - 269.292
+     - 69.12 north
+   * - west, middle channel
+     - ``ahb_hwdata[k]``, ``ahb_hrdata[k]`` for k = 0 to 31
+     - ``ahb_hwdata`` on M6, ``ahb_hrdata`` on M4
+     - 269.328
+     - 274.476
+     - 69.12 north
+   * - west, middle channel
+     - ``pwr_nb_on``, ``pwr_nb_good``, ``scan_en``, ``test_mode``
+     - M6, M4, M6, M4
+     - 274.576
+     - 274.812
+     - 69.12 north
+   * - west, middle channel
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 32 to 35
+     - ``scan_in`` on M6, ``scan_out`` on M4
+     - 274.896
+     - 275.436
+     - 69.12 north
+   * - west, channel below row 0
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 15
+     - ``scan_in`` on M4, ``scan_out`` on M6
+     - 404.508
+     - 412.432
+     - 103.68 north
+
+The supply pins are the M9 straps of the top's grid, 1.6 um wide on a 4 um
+pitch as in 1.0, from y = 2.151 to 540.549 um. The wider tile columns carry
+15 VDD_NB straps each where 1.0 has 11.
+
+.. list-table:: ``picrite_anc16`` supply pins (M9 straps, left and right edges in um)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Span
+   * - VDD_NB
+     - 15 over each tile column
+     - 3.312 to 60.912 and 101.808 to 159.408
+   * - VDD_AON
+     - 8 over the spine
+     - 66.560 to 96.160
+   * - VSS
+     - 38, one beside each of the above
+     - 5.312 to 161.408
+
+The positions were read from the final LEF of the clean run of commit
+``0e58d16``, ``build/sixteen/picrite_anc16/views/final/picrite_anc16.lef``,
+which is byte for byte the committed ``views/picrite_anc16/picrite_anc16.lef``
+and the LEF of the clean run of commit ``80cd9b1``. Every pin shape in it
+equals the port shape of the same name in
+``build/sixteen/picrite_anc16/6_final.odb``, as read with OpenDB. The moves
+were taken against release 1.0's LEF, committed in ``views/picrite_anc/``,
+whose positions are those of the table in Pins.
+
+Inside the macro, ``anc_tile2`` (``views/anc_tile2/anc_tile2.lef``) keeps
+``anc_tile``'s 152 signal pins on its east edge, on the same layers and in
+the same order, spread along the taller edge (the tile's ``clk_smp`` pin
+is at 66.192 um from the tile's origin, against 48.272 um). Its supply
+pins are 23 VDD and 24 VSS straps on M6, against 17 and 17.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the top's registers,
+as in 1.0 (see Port budgets), and the block's latency is longer. The table
+gives it in mode func from the clock pin, over the top's registers, for
+the clean run of commit ``0e58d16``.
+
+.. list-table:: Clock latency from the clock pin, clean run of commit ``0e58d16`` (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+     - Reference register
+   * - ``clk_smp``
+     - SS
+     - 1282
+     - 564.0
+     - 579.5
+     - 600.0
+     - ``est_sum[8]``
+   * - ``clk_smp``
+     - TT
+     - 1282
+     - 424.8
+     - 437.8
+     - 455.4
+     - ``u_err_stage.err_q[15]``
+   * - ``clk_smp``
+     - FF
+     - 1282
+     - 347.5
+     - 359.2
+     - 375.5
+     - ``u_ctx_ctrl.saved_weight_q[15]``
+   * - ``hclk``
+     - SS
+     - 89
+     - 78.1
+     - 79.4
+     - 80.7
+     - ``u_ahb_slave.first``
+   * - ``hclk``
+     - TT
+     - 89
+     - 55.7
+     - 56.8
+     - 58.1
+     - ``u_ahb_slave.first``
+   * - ``hclk``
+     - FF
+     - 89
+     - 43.5
+     - 44.6
+     - 46.0
+     - ``u_ahb_slave.first``
+
+The arrivals are the ``sink`` and ``reference`` lines of
+``timing/func/<corner>/sta.tsv`` in the top's sign-off run
+``build/sixteen/signoff_picrite_anc16``, and the means are its figures
+``clock_arrival_<clock>_func_<corner>_ns`` in ``report.json``. The modes
+shift and tiles_off give the same arrivals. The top has three
+``clk_smp`` registers more than 1.0's 1279, which fits the three row
+copies of ``iso_en``.
+
+Against 1.0's table in Clocks, the mean ``clk_smp`` latency is 103.4 ps
+longer at SS and 60.7 ps longer at FF, and the ``hclk`` latency 7.2 and
+3.6 ps longer. The chip's clock tree must allow for this. At SS, for
+example, ``smp_in_data`` must now be stable at its port 1029.5 ps after
+the edge at the ``clk_smp`` pin (450 ps after the reference register's
+579.5 ps) and must not change before 579.5 ps.
+
+The 99 ``clk_smp`` registers on port paths lie within 18.0 ps of the mean
+at SS (the farthest is ``u_err_stage.smp_in_q[37]`` at 597.5 ps), 16.0 ps at
+TT and 15.0 ps at FF, and the 80 ``hclk`` port registers within 1.4 ps.
+Sign-off allows 50 ps and 125 ps (the ``port_skew`` items of check
+``clocks`` in the same ``report.json``).
+
+The derivative's Liberty models, written from the same database and
+committed as ``views/picrite_anc16/picrite_anc16_ss.lib`` and
+``picrite_anc16_ff.lib`` (byte for byte the run's files in
+``build/sixteen/picrite_anc16/views/final``), put the following
+clock-tree figures on the clock pins.
+
+.. list-table:: Clock-tree paths in the Liberty models of release 1.1 (ps, rise and fall)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+   * - ``clk_smp``
+     - SS
+     - 300.0, 317.7
+     - 322.9, 340.9
+   * - ``clk_smp``
+     - FF
+     - 197.7, 203.4
+     - 364.9, 379.3
+   * - ``hclk``
+     - SS
+     - 49.4, 51.0
+     - 57.0, 58.2
+   * - ``hclk``
+     - FF
+     - 31.6, 31.8
+     - 36.5, 37.2
+
+They do not describe the top's registers. At SS the latest ``clk_smp``
+figure lies 223.1 ps before the earliest register. At FF the figures span
+197.7 to 379.3 ps where the registers span 347.5 to 375.5 ps. The latest
+``hclk`` figures lie 19.8 ps (SS) and 6.3 ps (FF) before the earliest
+``hclk`` register. The SS figures and the FF minimum lie below the
+arrivals at the tiles' clock pins in the late stage's clock report
+(``build/sixteen/picrite_anc16/reports/5_4_slew_arrival.rpt``, 346.5 to
+358.7 ps at SS and 216.9 to 220.2 ps at FF). We have not traced which
+sinks the view writer takes. The model's clock-to-output arcs include the
+tree, since ``smp_out_data[29]`` leaves 813.3 ps after the ``clk_smp`` edge
+at SS into 1.44 fF, well after any register's clock. A chip tree that
+balances the macro's clock pins must therefore take the insertion delay
+from the register arrivals above, not from ``min_clock_tree_path`` or
+``max_clock_tree_path``.
+
+Tile clocks
+~~~~~~~~~~~
+
+Each tile's clock comes from its own gate in the top
+(``g_tile[t].u_icg.u_icg``, an ``ICGx4_ASAP7_75t_SL``) behind a chain of
+``BUFx2_ASAP7_75t_SL`` delay buffers, six for the tiles of rows 0 and 3
+and eight for rows 1 and 2. The stage after the top's tree,
+``flow/top/tile_clocks.tcl``, builds the chains and balances the gates at
+both corners against the mean of the top's ``clk_smp`` registers, aiming
+at 10 ps at FF and 25 ps at SS (``runs/tile_clocks.rst``). A late stage
+times the tiles again after the ECO and stops the flow if one lies outside
+that window. A tile's offset below is its clock pin's arrival plus its
+view's insertion delay, less the mean of the top's registers, with + for
+a tile that is later.
+
+.. list-table:: Tile offsets on the routed, extracted top, clean run of commit ``0e58d16`` (ps)
+   :header-rows: 1
+
+   * - Database, report
+     - SS
+     - FF
+   * - routed, before the ECO (``5_3_eco_arrival.rpt``)
+     - -6.5 to 5.8
+     - -8.5 to -6.0
+   * - after the ECO, late check (``5_4_balance.rpt``)
+     - -5.1 to 7.1
+     - -7.6 to -4.3
+
+On the routed, extracted database every tile's registers thus lie within
+8.5 ps of the top's at FF and 6.5 ps at SS, and after the ECO within
+7.6 and 7.1 ps. In the clean run of commit ``80cd9b1``, with
+``ICGx4_ASAP7_75t_R`` gates balanced at SS alone, the routed tiles ran
+21.3 to 36.0 ps ahead at FF and up to 43.1 ps at SS.
+
+Power domains and the UPF
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's power intent is ``constraints/picrite_anc16.upf``
+(UPF 2.1), which loads ``constraints/picrite_anc16_domains.upf`` and adds
+the supplies and power states, as 1.0's does. The rails are unchanged.
+VDD_NB is the one switched supply of all eight tiles, turned on and off by
+the outside regulator through ``pwr_nb_on`` and ``pwr_nb_good``, and
+VDD_AON feeds the top, the SRAM and every clamp.
+
+The tiles are split into four switchable power domains, ``PD_NB0`` to
+``PD_NB3``, one per tile row, where 1.0 has the single ``PD_NB``. The split
+is a workaround, and no domain is ever switched alone. Each row's 200
+clamps take their own copy of the isolation enable, and one domain with
+four row isolation enables would need ``set_isolation -elements``, which
+OpenROAD's UPF reader refuses. Every row domain therefore has its own
+isolation strategy on the whole domain.
+
+.. list-table:: Switchable domains of ``picrite_anc16``
+   :header-rows: 1
+
+   * - Domain
+     - Tiles
+     - Isolation strategy
+     - Enable, active low
+     - Clamps
+   * - ``PD_NB0``
+     - 0 and 1
+     - ``ISO_NB0``
+     - ``clamp_pass[0]``
+     - 200
+   * - ``PD_NB1``
+     - 2 and 3
+     - ``ISO_NB1``
+     - ``clamp_pass[1]``
+     - 200
+   * - ``PD_NB2``
+     - 4 and 5
+     - ``ISO_NB2``
+     - ``clamp_pass[2]``
+     - 200
+   * - ``PD_NB3``
+     - 6 and 7
+     - ``ISO_NB3``
+     - ``clamp_pass[3]``
+     - 200
+
+All four domains have ``SS_NB`` (VDD_NB and VSS) as their primary supply
+set, and each one's states ACTIVE and SHUTDOWN are written on ``SS_NB``
+alone, so in the block's own UPF the four are always in the same state.
+Every strategy clamps outputs to 0 in the parent, on ``SS_AON``, with the
+same list of AND2 cells as 1.0, and a no-shift rule stands for each
+domain. In the RTL, ``clamp_pass[r]`` is ``~iso_en[r] | test_mode``.
+``iso_en[0]`` is the context controller's register, and ``iso_en[1]`` to
+``iso_en[3]`` are copies (``anc_copy_reg`` in ``anc_ctx_ctrl``) that reset
+to 1 with it and load at exactly the edges at which it is set and cleared.
+A simulation-only assertion in ``anc_ctx_ctrl`` reports any difference
+between the copies after the first reset. ``make PRODUCT=picrite_anc16
+check-upf`` and ``check-upf-supply`` passed in the clean run
+(``build/sixteen/checks/upf.log`` and ``upf_supply.log``).
+
+The chip's UPF must treat the four domains as one switched domain:
+
+* Connect all four to the one switched supply VDD_NB, from one switch or
+  regulator under the block's ``pwr_nb_on`` and ``pwr_nb_good``
+  handshake. The macro has a single VDD_NB supply port, so the rows cannot
+  be fed apart.
+* Give them one power state. The chip's power state table must hold no
+  state in which one row is ACTIVE and another SHUTDOWN. The block has no
+  sequence for such a state, and its save and restore cover all eight
+  tiles at once.
+* Keep each row's isolation on the enable that the RTL drives,
+  ``clamp_pass[r]`` for ``PD_NBr``. The enables are driven inside the
+  block and switch together, and the chip must not tie them to a control
+  of its own.
+
+A chip UPF written for release 1.0 names ``PD_NB``, ``ISO_NB`` and
+``clamp_pass``, and must be changed to the four names of each.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grid follows 1.0's, with M8 and M9 at the top and M7 to the tiles'
+M6 pins, and adds VDD_AON straps on M7 across the channels. Bumps stay on
+a 50 um pitch. Over each tile column, VDD_NB and VSS pads alternate on
+rows 50 um apart, with VDD_NB on the rows at y = 21.35, 121.35, and so on
+to 521.35 um, and over the spine VSS and VDD_AON alternate on the same
+rows with VSS first. That gives 12 VDD_NB, 5 VDD_AON and 16 VSS pads,
+against 8, 4 and 12 in 1.0. The top's IR runs feed VDD_NB at 144 points,
+VDD_AON at 60 and VSS at 192 (12 for each pad), and the pads' feed points
+are listed under ``[power]`` in ``signoff/picrite_anc16.toml``.
+
+In the clean run of commit ``0e58d16`` the block takes 152.7 mW at TT on
+the workload run in mode func, against 87.6 mW for 1.0. Each tile counts
+with the 17.65 mW of its own sign-off run, and the SRAM with its Liberty
+power and the 3 mW that sign-off adds (5.8 mW in all, an estimate as in
+1.0). These are the ``total`` item and the notes of check ``power`` in
+``build/sixteen/signoff_picrite_anc16/report.json`` and the figure
+``power_mw`` of ``build/sixteen/signoff_anc_tile2/report.json``.
+
+.. list-table:: Static IR drop at the workload power, clean run of commit ``0e58d16`` (% of 0.7 V)
+   :header-rows: 1
+
+   * - Rail
+     - Load in the top's run
+     - Tile, limit 0.5%
+     - Top, limit 1.9%
+     - Sum times 1.25, limit 3%
+     - Worst point at the top (um)
+   * - VDD_NB (the tile's VDD)
+     - 141 mW
+     - 0.299 (2.09 mV)
+     - 0.689 (4.82 mV)
+     - 1.24
+     - ``g_tile[5].u_tile`` (132.408, 200.769)
+   * - VDD_AON
+     - 11.5 mW
+     - no tile share
+     - 0.735 (5.15 mV)
+     - 0.92
+     - ``delaybuf_15_clk_smp`` (66.42, 273.51)
+   * - VSS
+     - 153 mW
+     - 0.291 (2.03 mV)
+     - 0.819 (5.73 mV)
+     - 1.39
+     - ``delaybuf_14_clk_smp`` (68.688, 294.84)
+
+The drops are the ``ir`` items of both sign-off runs' ``report.json``,
+and the loads are the ``Total power`` lines of ``ir/<net>.log`` in the
+top's run. The sum
+is taken as in Bumps and power grid. The top's run loads each tile's
+VDD_NB current at one point in the tile's centre, so its VDD_NB worst
+point is a tile and the tile's own run adds the drop inside it. The
+worst VDD_AON and VSS points are clock-tree delay buffers in the 3.51 um
+strip between the left tile column and the SRAM, the VSS one just above
+the SRAM's corner. The SRAM, whose power is an estimate, sees nearly the
+same VSS drop (5.71 mV). VDD_AON drops about half as much as in 1.0
+(0.735 against 1.487%).
+
+``make ir-maps`` drew the maps from both sign-off runs of the clean run of
+commit ``0e58d16`` into ``build/sixteen/ir_maps``. The top's maps are
+``runs/picrite_anc16_ir_VDD_NB.png``, ``runs/picrite_anc16_ir_VDD_AON.png``
+and ``runs/picrite_anc16_ir_VSS.png``, with the pads' feed points and the
+worst point marked, and the tile's are ``runs/anc_tile2_ir_VDD.png`` and
+``runs/anc_tile2_ir_VSS.png``, copied from that run. The make log of
+the maps, ``build/sixteen/logs/ir_maps.log``, gives the same worst drops as
+the sign-off items. ``make PRODUCT=picrite_anc16 ir-maps`` draws them again
+into ``runs/``, or into another folder with ``IR_MAP_OUT``.
+
+Scan chains
+~~~~~~~~~~~
+
+The 36 scan chains keep 1.0's ports and clocks and grow with the tile.
+Chains 0 to 31 run through the tiles with 503 flops each, except the fourth
+chain of every tile with 502, and chains 32 to 35 run through the top with
+427, 427, 426 and 87 flops. The longest chain is 503 flops against 426 in
+1.0, within the limit of 600 (``make PRODUCT=picrite_anc16
+check-scan-shift`` on the final netlists of the clean run of commit
+``0e58d16``, ``build/sixteen/checks/scan/top.log``).
+
+Views and hand-off
+~~~~~~~~~~~~~~~~~~
+
+``make PRODUCT=picrite_anc16 tile-views-final`` and ``top-views-final``
+write the views into ``build/sixteen/anc_tile2/views/final/`` and
+``build/sixteen/picrite_anc16/views/final/``, and the LEF and Liberty
+files are committed in ``views/anc_tile2/`` and ``views/picrite_anc16/``,
+which sign-off's ``rebuilt`` check holds against fresh copies. The GDS
+files are
+``build/sixteen/anc_tile2/6_final.gds`` and
+``build/sixteen/picrite_anc16/6_final.gds``. The constraints are
+``constraints/picrite_anc16_{func,shift,tiles_off}.sdc`` and the two UPF
+files above. ``make PRODUCT=picrite_anc16 handoff`` gathers them into
+``build/sixteen/handoff/`` with a manifest, as described in Views for 1.0.
+In the clean run of commit ``0e58d16`` it handed off 25 files from that
+commit, with no file modified in the checkout.
+
+Isolation, restore and MBIST on the derivative's final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs are those described for 1.0 in Isolation, restore and MBIST on
+the final netlist. The top's sign-off simulates its own gate-level export of
+``build/sixteen/picrite_anc16/6_final.odb``
+(``build/sixteen/signoff_picrite_anc16/layout/final.v``), with the tiles as
+their RTL and the SRAM as the kit's model, from Verilator seeds 1, 2 and 3
+and from all ones. The own four-state checks run on
+``build/sixteen/checks/netlist/picrite_anc16.v``, which ``make`` writes from
+the same database, with the tiles' outputs unknown.
+
+.. list-table:: Results on the derivative's final netlist, clean run of commit ``0e58d16``
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``gatesim``, ``test=power_cycle``, four starts
+     - BENCH PASS in all four
+     - power-good seen at edge 3868 from seed 1 and from all ones (3863
+       and 3878 from seeds 2 and 3), first corrected output 695 edges
+       later in all four (g+695, as in 1.0). From seed 1: gap of 1799
+       cycles, residual 3971.7 before power-down, 5072.0 held before
+       power-down, 5635.4 right after release and 3947.5 after the cycle
+       (LSB squared per sample)
+   * - ``gatesim``, ``test=mbist``, four starts
+     - BENCH PASS in all four
+     - MBIST done within 2600 and 2603 cycles (2,560 accesses), in OFF and
+       in ON, with ``MBIST_FAIL`` clear
+   * - ``gatesim``, the other nine tests, four starts
+     - pass in all four
+     - ``workload``, ``latency``, ``idle``, ``convergence``,
+       ``saturation``, ``lo_delay``, ``ahb``, ``resets``, ``long_gap``
+   * - ``make PRODUCT=picrite_anc16 check-iso-x``, input stream seed 7
+     - PASS
+     - 397 groups compared, 0 mismatches, 0 cycles with an unknown
+       always-on flop, 0 cycles with ``pwr_nb_on`` not low
+   * - ``make PRODUCT=picrite_anc16 check-xreset``
+     - PASS
+     - 0 cycles with an unknown control output, 0 unknown always-on flops
+       at the end, of 1371 monitored
+   * - ``make PRODUCT=picrite_anc16 check-isolation``, on the database
+     - PASS
+     - 800 of 800 tile outputs clamped by 800 clamp cells over 43 enable
+       nets, 200 clamps in each row, each row from its own ``iso_en``
+       register
+
+The isolation check takes the number of rows from ``ISOLATION_ROWS`` in
+``rtl/picrite_anc16.sv`` and checks that each row's clamps hang on that
+row's register (``iso_en[0]`` for row 0 and
+``u_ctx_ctrl.isolation_copies.row_copy[r].u_iso_en.q`` for row r). It lists
+2 always-on buffers between a tile output and its clamp, after
+``scan_out[0]`` of tile 3 and ``scan_out[3]`` of tile 5, against 11 in
+1.0. The clamps are 798 ``AND2x2_ASAP7_75t_R`` and 2
+``AND2x2_ASAP7_75t_SL`` (``est[0]`` of tile 3 and ``est[16]`` of tile 6),
+as read with OpenDB from the database.
+
+The results come from the logs
+``build/sixteen/signoff_picrite_anc16/gatesim/final/run.test=<test>.<start>.log``
+and the ``gatesim`` items of
+``build/sixteen/signoff_picrite_anc16/report.json``, and from
+``build/sixteen/checks`` (``iso_x/sim.log``, ``xreset/sim.log``,
+``isolation.log``). These commands repeat the runs.
+
+.. code-block:: sh
+
+   signoff run signoff/picrite_anc16.toml --only gatesim \
+     --out build/sixteen/gatesim_top
+   sh build/sixteen/signoff_picrite_anc16/gatesim/final/run.test=power_cycle.seed1.log.cmd
+   make PRODUCT=picrite_anc16 check-isolation check-xreset check-iso-x \
+     XCHECK_DESIGN=netlist CHECK_TOP_DB=build/sixteen/picrite_anc16/6_final.odb \
+     CHECK_TILE_DB=build/sixteen/anc_tile2/6_final.odb
+
+Each ``.cmd`` file repeats its one run on the already built bench, and
+starts with a ``cd`` to the absolute path of the checkout that made it, so
+it works only there.
+
+Tile model of anc_tile2 against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make PRODUCT=picrite_anc16 model-vs-flat`` compares the two-notch tile's
+Liberty model with its netlist in place, as described for 1.0 in Tile model
+against flat timing. Over all eight tiles the groups hold 48 input pins of
+``err_sign``, ``err_valid`` and ``hold``, 312 register bus and ``rst_n``
+inputs, 512 ``est`` outputs and 256 ``reg_rdata`` outputs.
+
+.. list-table:: Worst slack through the ``anc_tile2`` pins, mode func, clean run of commit ``0e58d16`` (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Tile pins
+     - Setup, model
+     - Setup, flat
+     - Hold, model
+     - Hold, flat
+   * - SS
+     - ``err_sign``, ``err_valid``, ``hold`` (in)
+     - 297.0
+     - 257.1
+     - 161.7
+     - 162.9
+   * - SS
+     - ``reg_*``, ``rst_n`` (in)
+     - 303.6
+     - 263.1
+     - 120.6
+     - 120.1
+   * - SS
+     - ``est`` (out)
+     - 79.0
+     - 82.0
+     - 106.1
+     - 85.6
+   * - SS
+     - ``reg_rdata`` (out)
+     - 319.2
+     - 322.1
+     - 159.8
+     - 139.4
+   * - FF
+     - ``err_sign``, ``err_valid``, ``hold`` (in)
+     - 601.5
+     - 580.7
+     - 75.2
+     - 73.9
+   * - FF
+     - ``reg_*``, ``rst_n`` (in)
+     - 557.5
+     - 537.2
+     - 54.1
+     - 52.6
+   * - FF
+     - ``est`` (out)
+     - 495.6
+     - 496.8
+     - 34.2
+     - 25.0
+   * - FF
+     - ``reg_rdata`` (out)
+     - 583.7
+     - 584.4
+     - 67.3
+     - 58.1
+
+The table is ``build/sixteen/model_vs_flat/table.txt``, made from the four
+runs' ``*.summary`` files beside it, on
+``build/sixteen/picrite_anc16/views/final`` and
+``build/sixteen/anc_tile2/views/final``. The tile's Liberty files are the
+ones that the top's sign-off read, and equal the committed ones in
+``views/anc_tile2/`` (SHA-256 ``97fc5a86`` at SS and ``3ff715d7`` at FF).
+Every run ended with PASS, and none found a pin over its max_transition.
+
+The model still reads hold on the tile outputs higher than flat timing,
+by 20 ps at SS and 9 ps at FF on both output groups, for the reason given
+for 1.0. The two-notch tile's clock tree spans 112.1 to 161.4 ps at FF
+(``min_clock_tree_path`` and ``max_clock_tree_path`` in
+``build/sixteen/anc_tile2/views/final/anc_tile2_ff.lib``), and the model's
+one clock-to-output arc per output cannot follow that range. Flat timing
+therefore bounds those paths, and they hold by +25.0 ps on ``est`` and
++58.1 ps on ``reg_rdata`` at FF. Unlike 1.0, output setup agrees within
+3 ps, and input hold within 1.5 ps. Input setup reads 40 ps higher at SS
+and 20 to 21 ps higher at FF, with more than 250 ps of slack either way.
+The estimate outputs are the tightest group, with 79.0 ps of setup slack
+at SS in the model against 111.0 ps in 1.0's table. Flat, the worst of
+them runs from ``est[16]`` of tile 4 into ``u_est_tree.pair_q[2][49]``
+(82.0 ps, ``flat_ss.rpt``).
+
+Not checked for the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits listed in What was not checked hold for the derivative in
+kind. The SRAM has a typical model only, each level has one SPEF, LVS
+extracts no device, block power leaves out glitch power, and the
+``power_cycle`` and ``mbist`` runs never had both levels' netlists
+together. The derivative's own figures and gaps are these:
+
+* The DRC deck ran on 187 of the top's 935 windows of 10 um and on 36 of
+  the tile's 91 windows. Markers of the rules that stock blocks break too
+  are not judged (232,384 in 20 rules at the top, 8,513 in 13 at the
+  tile). These are the notes of check ``drc`` in both runs'
+  ``report.json``.
+* The Liberty models' clock-tree paths do not match the top's register
+  arrivals (see Clock latency above), and the cause was not traced.
+* The tile clock stage's wire estimate was fitted to one routed top (that
+  of commit ``80cd9b1``) and put every tile 2 to 7 ps later than the
+  extraction (``4_1_tile_clocks_balance.rpt`` against
+  ``5_3_eco_arrival.rpt``), so every tile ends a few ps ahead at FF.
+* No chip-level UPF was written or checked against the four row domains.
+  The block's own UPF checks hold the domains against the block only.
+* The current drawn by the 2 always-on buffers whose inputs float while
+  VDD_NB is off was not estimated.
+
+Runs behind this section
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of this section comes from the clean run of commit
+``0e58d16``, made by ``make PRODUCT=picrite_anc16 signoff`` in a fresh
+clone from an empty ``build/`` and an empty ``HOME``, or was read from its
+files afterwards, unless it names the clean run of commit ``80cd9b1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Output
+   * - Tile sign-off, SIGNOFF PASS
+     - ``signoff run signoff/anc_tile2.toml --out build/sixteen/signoff_anc_tile2``
+     - ``build/sixteen/signoff_anc_tile2``
+   * - Top sign-off, SIGNOFF PASS
+     - ``signoff run signoff/picrite_anc16.toml --out build/sixteen/signoff_picrite_anc16``
+     - ``build/sixteen/signoff_picrite_anc16``
+   * - Own checks on the final databases, with the model against flat
+       timing
+     - ``make PRODUCT=picrite_anc16 -k checks
+       CHECK_TILE_DB=build/sixteen/anc_tile2/6_final.odb
+       CHECK_TOP_DB=build/sixteen/picrite_anc16/6_final.odb
+       XCHECK_DESIGN=netlist``
+     - ``build/sixteen/checks``, ``build/sixteen/model_vs_flat``
+   * - Hand-off and IR maps
+     - ``make PRODUCT=picrite_anc16 handoff``, ``make PRODUCT=picrite_anc16
+       ir-maps IR_MAP_OUT=build/sixteen/ir_maps``
+     - ``build/sixteen/handoff``, ``build/sixteen/ir_maps``
+   * - Outline, tile and SRAM positions, pins, clamp cells, tile clock
+       gates and their chains
+     - OpenDB (``openroad -python``) on
+       ``build/sixteen/picrite_anc16/6_final.odb``, and the final LEF
+     - printed only
+
 What was not checked
 --------------------
 

@@ -710,15 +710,20 @@ broadcast or the estimates, the LO delay register absorbs up to three
 stages inside the 14-cycle bound, and the step range is derived again for
 the delay used.
 
-Tile clocks on the routed die. The derivative's top has a late stage
-after its ECO (``5_4_slew``). It reads the routed database with its
-parasitics and puts LVT delay buffers in front of each tile's clock gate
-until the tile's registers are at most 8 ps ahead of the top's at FF and
-at most 25 ps behind at SS. The tree balances the gates at SS only, with
-RVT delay buffers whose delay halves at FF, so every tile came out 21 to
-36 ps ahead at FF, and flat timing counts the port budgets from a tile
-register. The same stage then moves any driver whose net reaches a load
-above 300 ps to a faster flavour.
+Tile clocks. Flat timing counts the port budgets from a tile register,
+so each tile's registers must stay close to the top's at both corners:
+within 10 ps at FF and 25 ps at SS. After the derivative's tree a stage of
+its own (``4_1_tile_clocks``) takes the tree's delay buffers off the tile
+clock gates and gives each gate a new chain of SLVT buffers, with the
+gate itself in SLVT, since an SLVT buffer loses about as much of its delay
+from SS to FF as the top's tree does (39% against 38%) where an RVT one
+loses half. It times the tile side of the tree with a clock-wire
+capacitance of 0.095 fF/um and the register side with 0.13 fF/um, as the
+extraction of a routed top gave them: the long trunks that feed the outer
+rows run through the sparse spine, and the leaf nets among the logic. The
+routed database is then only checked against the same window. A last
+stage moves any driver whose net reaches a load above 300 ps to a faster
+flavour.
 
 Register copies. Two static fanouts grow with the derivative and are split
 in its RTL. Notch 1 gets its own copy of the LO delay register, loaded by

@@ -268,3 +268,43 @@ records beside this file give the reports behind each row.
      - 0
      - 8,058.7 and 90,261.9 um2
      - sixteen_signoff.rst
+   * - development checkout, derivative top from its tree: LVT chains, RVT gates, balanced at both corners
+     - top, derivative
+     - routed and ECO; tiles within the window at the stage, tile 3 0.1 ps outside at FF once routed
+     - +19.7 top (ECO)
+     - 0
+     - -2.0 routed, +2.0 after the ECO
+     - 0
+     - 0
+     - 90,261.9 um2
+     - tile_clocks.rst
+   * - development checkout, derivative top from its tree: SLVT chains and gates (flow of dd05db8)
+     - top, derivative
+     - GDS and views; every tile within the window routed, the late check found nothing
+     - +32.7 top (ECO)
+     - 0
+     - -7.6 routed, +4.8 after the ECO
+     - 0
+     - 0
+     - 90,261.9 um2
+     - tile_clocks.rst
+   * - ``make PRODUCT=picrite_anc16 signoff`` of commit dd05db8 in a new clone
+     - both, derivative
+     - SIGNOFF PASS at both levels (no views committed yet), every own check passes, make exits 0
+     - +21.9 tile, +32.7 top
+     - 0
+     - +14.0 tile, +7.5 top
+     - 0
+     - 0
+     - 8,058.7 and 90,261.9 um2
+     - tile_clocks.rst
+   * - ``make PRODUCT=picrite_anc16 signoff`` of commit 0e58d16 in a new clone (release 1.1)
+     - both, derivative
+     - SIGNOFF PASS at both levels, committed views rebuilt, outline goals met, every own check passes, make exits 0
+     - +21.9 tile, +32.7 top
+     - 0
+     - +14.0 tile, +7.5 top
+     - 0
+     - 0
+     - 8,058.7 and 90,261.9 um2
+     - tile_clocks.rst, README (Release 1.1)

@@ -204,3 +204,11 @@ Checks on broken inputs
 ``make PRODUCT=picrite_anc16 -k -j2 checks-bad`` on the second run's
 databases ended with every own check failing on its broken inputs, 32
 of 32 (``failed as expected``).
+
+Later change
+------------
+
+For release 1.1 the tile clock gates are balanced at both corners after
+the tree, and the late stage of this record only checks them on the
+routed database (record "Tile clocks of the derivative at the clock
+tree"). The figures of this record are those of the flow of 80cd9b1.
