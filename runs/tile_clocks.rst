@@ -148,6 +148,34 @@ The tree columns give the tree's own LVT balance timed with the two-class
 estimate. They show the fault the stage removes: tile 0 would have run
 33 ps ahead at SS and the inner tiles 19 ps ahead at FF.
 
+Third attempt, stage by stage
+-----------------------------
+
+.. list-table:: Tile offsets of the flow of release 1.1, SS / FF (ps)
+   :header-rows: 1
+
+   * - Stage, parasitics
+     - Tiles 0, 1, 6, 7
+     - Tiles 2 to 5
+   * - tree, flow's estimate (``4_cts_arrival.rpt``)
+     - -9.2 to 9.5 / -9.5 to 0.9
+     - 6.0 to 6.2 / -13.6 to -13.3
+   * - tile clock stage, two-class estimate (``4_1_tile_clocks_balance.rpt``)
+     - 0.3 to 0.7 / -1.1 to -0.7
+     - 7.3 to 7.7 / -3.7 to -3.3
+   * - tile clock stage, flow's estimate (``4_1_tile_clocks_arrival.rpt``)
+     - 24.2 to 24.7 / 17.2 to 17.7
+     - 18.3 to 20.6 / 2.6 to 3.9
+   * - global route, its estimate (``5_1_global_route_arrival.rpt``)
+     - 15.9 to 17.3 / 11.0 to 11.6
+     - 10.7 to 15.3 / -3.9 to -1.4
+   * - routed, extracted (``5_3_eco_arrival.rpt``)
+     - -6.5 to -4.0 / -7.7 to -6.0
+     - 3.2 to 5.8 / -8.5 to -6.9
+   * - after the ECO, extracted (``5_4_balance.rpt``)
+     - -5.1 to -1.9 / -6.8 to -4.3
+     - 4.6 to 7.1 / -7.6 to -6.0
+
 Third attempt, routed
 ---------------------
 

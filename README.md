@@ -11,7 +11,7 @@ VDD_NB, and the top `picrite_anc` with the estimate tree, error stage,
 isolation clamps, AHB-Lite slave, context save and restore, MBIST and one
 256x64 SRAM on VDD_AON. A derivative with two notches per tile, which
 tracks sixteen carriers (`anc_tile2` and `picrite_anc16`), is built from
-the same checkout beside it.
+the same checkout beside it and released as 1.1.
 
 <img src="runs/picrite_anc_final.png" alt="routed top: eight tiles beside the spine with the SRAM at mid-height" height="330">
 
@@ -21,18 +21,24 @@ column at mid-height.
 
 ## Status
 
-Release 1.0.1 (see Release below) is signed off. It is release 1.0 rebuilt
-with a corrected tile timing model (`runs/clock_model.rst`). One
-`make signoff` in a fresh clone of commit `0dbfb52`, from an empty `build/`
-and an empty `HOME`, passed every check of both levels except `rebuilt`,
-since the committed views were still 1.0's, and every own check, flat
-timing in every mode and corner included. The views of that run were then
-committed, and `signoff run --record`, then `signoff run --release`, on
-its databases gave SIGNOFF PASS at both levels. The figures below come from that run.
+Two releases are signed off, each from one `make signoff` in a fresh clone
+with an empty `build/` and an empty `HOME`, followed by
+`signoff run --record` and `signoff run --release` on that run's
+databases (see Release below).
 
-The sixteen-carrier derivative is signed off at both levels on its own
-outline, which awaits the locked limits before its release (see
-Sixteen-carrier derivative below).
+* Release 1.0.1, eight carriers (`anc_tile`, `picrite_anc`), is commit
+  `da19d1b`. It is release 1.0 rebuilt with a corrected tile timing model
+  (`runs/clock_model.rst`). Its figures below come from the clean run of
+  commit `0dbfb52`.
+* Release 1.1, sixteen carriers (`anc_tile2`, `picrite_anc16`), is commit
+  `e57378f`. Its figures, in Sixteen-carrier derivative below, come from
+  the clean run of commit `0e58d16`, which differs from the release only
+  by that run's figures in `runs/signoff.csv` and by documents.
+
+Nothing is pending in `signoff/pending`. The open points of each release
+are listed with its figures.
+
+### Release 1.0.1
 
 | Target | Limit | Measured | Level, run |
 |---|---|---|---|
@@ -80,10 +86,14 @@ reads the UPF's supply half, which the project's own
 `make check-upf-supply` holds against the routed top instead. The tile
 model's hold optimism at FF that 1.0 listed came from the clock port's
 driver left in the view writer and is fixed in 1.0.1
-(`runs/clock_model.rst`). Mutant survivors and why each stands are in
-`runs/mutants.rst`.
+(`runs/clock_model.rst`). The top's Liberty models carry
+`min_clock_tree_path` and `max_clock_tree_path` figures that lie away from
+the arrivals at its registers (at SS 386 to 492 ps against 405 to 458 ps,
+at FF 129 to 166 ps against 256 to 288 ps), so the chip must take the
+macro's clock latency from the integration notes. Mutant survivors and why
+each stands are in `runs/mutants.rst`.
 
-## Sixteen-carrier derivative
+## Sixteen-carrier derivative (release 1.1)
 
 The derivative puts two notches in each of the eight tiles, so it tracks
 sixteen carriers with the same ports, clocks, modes, port budgets and
@@ -95,32 +105,22 @@ signoff` builds and signs it off in `build/sixteen`.
 
 <img src="runs/picrite_anc16_final.png" alt="routed derivative top: eight two-notch tiles beside the spine" height="330">
 
-The routed derivative top (166.3 x 542.7 um), laid out as release 1.0.
+The routed derivative top of release 1.1 (166.3 x 542.7 um), laid out as
+release 1.0.
 
-Both levels are **signed off**. The derivative was built from an empty
-`build/` in a fresh clone of commit `0dbfb52` with `make PRODUCT=picrite_anc16
-signoff`. That first run passed every check but three: the tile's gate
-simulation (a simulation-only assertion fired before the first reset), one
-top pin 1.5 ps over the slew limit, and flat timing, which missed hold by
-5.0 ps at FF because the tiles ran 21 to 36 ps ahead of the top's
-registers. The fixes (`runs/sixteen_signoff.rst`) were committed, the same
-clone was brought to commit `9554c2c`, and make ran again only the stages
-that they changed: a new late stage of the top that balances the tile
-clocks on the routed die and repairs slew, and the top's final stages and
-views. `signoff run --record` then gave SIGNOFF PASS at both levels, and
-every own check passed, flat timing in every mode and corner included.
-The figures below come from that run. A single `make PRODUCT=picrite_anc16
-signoff` of commit `80cd9b1` in a new clone, from an empty `build/` and an
-empty `HOME`, then rebuilt both levels with the same results (the same
-ECO and late-stage reports) and gave SIGNOFF PASS anc_tile2: 26 passed and SIGNOFF PASS picrite_anc16: 29 passed, with
-all 20 own checks passing, flat timing in every mode and corner included, and the hand-off and IR maps built (make exited 0).
-
-The outline derived at 58% utilization is a tile of 63.504 x 126.9 um
-(8,058.7 um2) and a die of 166.32 x 542.7 um (90,261.9 um2). It is not yet a
-goal in the locked limits, so the derivative's views are not committed and
-it has no release yet. Its hand-off was built by `make handoff` (25 files),
-and `make PRODUCT=picrite_anc16 checks-bad` on the run's databases saw
-every own check fail on its broken inputs (32 of 32).
+Both levels are **signed off** as release 1.1. The figures below come from
+one `make PRODUCT=picrite_anc16 signoff` of commit `0e58d16` in a fresh
+clone, from an empty `build/` and an empty `HOME` (8 threads), which gave
+SIGNOFF PASS at both levels with the committed views rebuilt and the
+outline goals met, and passed all 20 own checks. The tile is built as in
+the derivative's first sign-off (`runs/sixteen_signoff.rst`). The top is
+new from its clock tree on: the tile clock gates are balanced at both
+corners after the tree, where the earlier flow balanced them at SS alone
+and again on the routed die (`runs/tile_clocks.rst`). Routed and
+extracted, every tile's registers now lie within 8.5 ps of the top's at FF
+and within 6.5 ps at SS before any late stage, against 21 to 36 ps at FF
+and up to 43 ps at SS, and the late stage is a check that found nothing to
+do. Flat hold at FF rose from +3.6 to +7.5 ps.
 
 | Target | Limit | Measured | Level, run |
 |---|---|---|---|
@@ -128,17 +128,18 @@ every own check fail on its broken inputs (32 of 32).
 | Loop latency | at most 14 cycles | 11 | bench, latency run |
 | Setup, every mode, SS | met | +21.9 ps (func), shift +9,021.9 | tile, sign-off |
 | Hold, every mode, SS and FF | met | +14.0 ps (FF, both modes), SS +24.9 | tile, sign-off |
-| Setup, every mode, SS | met | +33.4 ps (func), shift +300.3, tiles_off +36.8 | top, sign-off |
-| Hold, every mode, SS and FF | met | +3.6 ps (FF, every mode), SS +18.9 | top, sign-off |
-| Flat timing, both levels' netlists and SPEF | met in every mode | setup +26.4 ps at SS, hold +3.6 ps at FF, tiles inside +14.0 ps, no slew miss | `make PRODUCT=picrite_anc16 check-flat-timing` |
-| Tile clock in the top's report against flat timing | within 5 ps | 3.6 ps at FF; 10.5 ps at SS, 8.8 of them from the model's single insertion figure (see the record) | `runs/sixteen_signoff.rst` |
+| Setup, every mode, SS | met | +32.7 ps (func), shift +295.1, tiles_off +38.7 | top, sign-off |
+| Hold, every mode, SS and FF | met | +7.5 ps (FF, every mode), SS +25.7 | top, sign-off |
+| Flat timing, both levels' netlists and SPEF | met in every mode | setup +26.4 ps at SS, hold +7.5 ps at FF, tiles inside +14.0 ps, no slew miss | `make PRODUCT=picrite_anc16 check-flat-timing` |
+| Tile clocks against the top's registers, routed, before the late stage | within 10 ps at FF, 25 ps at SS | -8.5 to -6.0 ps at FF, -6.5 to +5.8 ps at SS | top's clock report, `runs/tile_clocks.rst` |
+| Tile clock in the top's report against flat timing | within 5 ps | 3.3 ps at FF; 8.6 ps at SS, from the model's single insertion figure (see the record) | `runs/tile_clocks.rst` |
 | SLVT share | at most 25% | 18.3% | tile, `check-vt-share-tile` |
-| SLVT share | at most 25% | 8.2% | top, `check-vt-share-top` |
+| SLVT share | at most 25% | 8.7% | top, `check-vt-share-top` |
 | Static IR, tile share | 0.5% at workload power | VDD 0.30%, VSS 0.29% | tile, sign-off |
 | Static IR, top share | 1.9% at workload power | VDD_NB 0.69%, VDD_AON 0.74%, VSS 0.82% | top, sign-off |
 | Static IR, both levels at 1.25x workload | 3% | VDD_NB 1.24%, VDD_AON 0.92%, VSS 1.39% | sum of the two runs |
 | Block power, workload | | 152.7 mW at TT (8 x 17.7 mW tiles) | top, sign-off (tiles from their own run) |
-| Idle power | at most 15% of full load | 10.65% (17.81 of 167.19 mW) | `check-idle-power` |
+| Idle power | at most 15% of full load | 10.67% (17.85 of 167.21 mW) | `check-idle-power` |
 | Isolation netlist check | every tile output clamped, four row enables | 800 of 800, four row enables | `check-isolation` |
 | UPF against the layout | domains, rails, clamps and supplies | passed (four tile-row domains, see below) | `check-upf`, `check-upf-supply` |
 | Four-state top and reset on the final netlist | pass | passed | `check-iso-x`, `check-xreset` |
@@ -146,27 +147,85 @@ every own check fail on its broken inputs (32 of 32).
 | MBIST, power cycle of all sixteen records, on the final netlist | pass | passed | sign-off gatesim runs |
 | Coverage, lines and branches | 90% | tile 100% and 100%, top 99.6% and 99.5% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | tile 100% and 80%, top 100% and 95% | sign-off, `runs/mutants.rst` |
-| Outline | derived at 58% (not yet a locked goal) | tile 8,058.7 um2 (63.5 x 126.9 um), die 90,261.9 um2 (166.3 x 542.7 um) | sign-off figures |
+| Outline | tile at most 8,060 um2, die at most 90,270 um2 | 8,058.7 um2 (63.5 x 126.9 um), 90,261.9 um2 (166.3 x 542.7 um) | sign-off goals |
 
 The two-notch tile has 36,726 cells and 2,011 flops at synthesis, 1.53
 times the 24,000-cell estimate, and 4,444 um2 of cells at 58.6%. The top
-has 9,724 cells of its own at synthesis. The derivative's top UPF has one
-switchable domain per tile row (PD_NB0 to PD_NB3), each isolated by its
-own row enable, where release 1.0 has one domain for all eight tiles:
-OpenROAD's UPF reader refuses `set_isolation -elements`, which the four
-row enables would need in a single domain. The rails, supplies and
-switched rail are the same as 1.0's.
+has 9,724 cells of its own at synthesis. `make PRODUCT=picrite_anc16
+handoff` gathered 25 files with a manifest, and
+`doc/integration.rst` (section Sixteen-carrier derivative) describes the
+macro for a chip team.
 
-Known weaknesses of the derivative, listed in its record: the tree
-balances the tile clock gates at SS with RVT delay buffers, which lose
-half their delay at FF, so the late stage balances them again on the
-routed die, and four tiles still run 16 ps ahead of the top's registers
-at FF; the tile model's single insertion figure puts the two-notch tile's
-registers 8.8 ps early at SS against their mean in flat timing, so the
-top's clock report and flat timing agree within 3.6 ps at FF but only
-10.5 ps at SS.
+The derivative's top UPF has one switchable domain per tile row (PD_NB0 to
+PD_NB3), each isolated by its own row enable, where release 1.0 has one
+domain for all eight tiles. OpenROAD's UPF reader refuses
+`set_isolation -elements`, which the four row enables would need in a
+single domain. All four domains sit on the one switched VDD_NB and are
+switched together by the regulator handshake, and the chip's UPF must
+treat them as one (the integration notes say how).
+
+Open points of release 1.1:
+
+* The tile model's single insertion figure puts the two-notch tile's
+  registers 8.6 ps early at SS against their mean in flat timing, so the
+  top's clock report and flat timing agree within 3.3 ps at FF but not
+  within 5 ps at SS. The tile's own tree was not rebalanced.
+* Routed, every tile still runs 6 to 8.5 ps ahead of the top's registers
+  at FF, since the estimate that balances them reads 2 to 7 ps late there.
+  Its clock-wire capacitances were measured on one routed top.
+* The four row domains above deviate from release 1.0's single domain.
+* The Liberty models' `min_clock_tree_path` and `max_clock_tree_path` of
+  both tops lie well away from the arrivals at their registers (for
+  `picrite_anc16` at SS, 300 to 341 ps against 564 to 600 ps). The chip
+  must take the macro's clock latency from the register arrivals in the
+  integration notes. The cause in the view writer was not traced, and
+  changing it would change release 1.0.1's views.
+* The figures that touch the SRAM rest on its typical-only model, and
+  each level has one SPEF, as for release 1.0.1.
 
 ## Release
+
+### Release 1.1
+
+Release 1.1, the sixteen-carrier derivative, is commit `e57378f`. It
+differs from commit `0e58d16`, whose clean `make PRODUCT=picrite_anc16
+signoff` is described in Sixteen-carrier derivative above, only by the
+run's figures in `runs/signoff.csv` and by documents. That run's make
+exited 0 and gave SIGNOFF PASS at both levels, `rebuilt` and the outline
+goals included, and all 20 own checks passed:
+
+```
+SIGNOFF PASS anc_tile2: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF PASS picrite_anc16: 31 passed; not applicable: frozen, antenna, faults
+```
+
+Then, on the same databases in the same clone with the same empty `HOME`,
+`signoff run --record` at `0e58d16` and `signoff run --release` at the
+release commit gave:
+
+```
+SIGNOFF PASS anc_tile2: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+SIGNOFF PASS picrite_anc16: 30 passed; not applicable: frozen, antenna, faults, record
+SIGNOFF PASS anc_tile2: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF PASS picrite_anc16: 31 passed; not applicable: frozen, antenna, faults
+```
+
+The first two lines are the record runs, the last two the release runs
+(all in `runs/release_1.1.txt`). The tile's recorded figures equal those
+already in `runs/signoff.csv`.
+
+The clone's folder had the locked limits beside it, so `lock` compared
+them in every run. In the same clone, release 1.0.1's build folders from
+its own clean run were copied beside the derivative's, and make was run
+for both levels of release 1.0.1 and their views. No stage stamp changed,
+so no layout or view of 1.0.1 was rebuilt. Make only re-read the top's
+unchanged synthesized netlist into its database and wrote one timing
+report of the tile again, byte for byte as before, since the clone's
+checkout is newer than the copied files. A second pass found nothing to
+do. The open points of release 1.1 are listed in Sixteen-carrier
+derivative above.
+
+### Release 1.0.1
 
 Release 1.0.1 is commit `da19d1b`. It differs from commit `0dbfb52`, whose
 clean `make signoff` is described above, by the committed views of that
@@ -199,9 +258,9 @@ described in `runs/closure.rst`, and `signoff run --release` passed at both
 levels on that run's databases. It stays signed off as built, with the
 tile model fault described above.
 
-The hand-off views are built by `make handoff` (the clean run handed off
-23 files with a manifest), and the integration notes in
-`doc/integration.rst` describe them.
+The hand-off views are built by `make handoff` (the clean run of release
+1.0.1 handed off 23 files with a manifest, that of release 1.1 25 files),
+and the integration notes in `doc/integration.rst` describe them.
 
 ## Layout of the repository
 
@@ -217,7 +276,7 @@ The hand-off views are built by `make handoff` (the clean run handed off
 | `scripts/` | the project's own checks: floorplan, isolation, SLVT share, UPF supplies, flat timing, model against flat, idle power, IR maps, and the hand-off manifest |
 | `signoff/` | sign-off configuration of each level, the locked limits, and the pending list |
 | `runs/` | run records, the table of runs, `signoff.csv`, layout pictures and IR maps |
-| `views/` | the LEF abstracts and Liberty models of both levels, generated by `make views-commit` and checked by sign-off against fresh ones |
+| `views/` | the LEF abstracts and Liberty models of both levels of both designs, generated by `make views-commit` (with `PRODUCT=picrite_anc16` for the derivative) and checked by sign-off against fresh ones |
 
 ## Tools
 
@@ -237,11 +296,11 @@ make top-views-final  # the top's netlist, SPEF, LEF and Liberty
 make checks         # the project's own checks (checks-bad feeds each a broken input)
 make handoff        # GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in build/handoff, with a manifest
 make signoff        # rebuild both levels, run both sign-off runs, the own checks, the hand-off and the IR maps (about 2 hours on 8 threads)
-make PRODUCT=picrite_anc16 signoff  # the same for the sixteen-carrier derivative, in build/sixteen (about 3 hours)
+make PRODUCT=picrite_anc16 signoff  # the same for the sixteen-carrier derivative, in build/sixteen (about 2 hours)
 ```
 
 `build/` is kept out of the repository. `.ci/run` in a fresh clone of
-commit `9554c2c`, with an empty `HOME`, passed `make -j 4 ci` in 27
+commit `0e58d16`, with an empty `HOME`, passed `make -j 4 ci` in 20
 minutes. `make ci` runs the model's unit
 tests, `signoff run` for lock, design, bench and mutants on the top, for
 lock, design and bench on the tile, and for coverage at both levels, the
