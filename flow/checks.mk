@@ -30,11 +30,11 @@ CHECK_TILE_INPUTS := rst_n hold reg_sel err_valid
   checks-bad-isolation checks-bad-vt-share checks-bad-scan-shift checks-bad-xreset checks-bad-iso-x
 
 checks: check-isolation check-vt-share check-scan-shift check-xreset check-iso-x check-upf check-upf-supply check-flat-timing \
-  check-idle-power model-vs-flat
+  check-idle-power model-vs-flat check-clock-tree-paths
 
 # Each checks-bad-* target feeds its check a broken input and passes only when the check fails on it
 checks-bad: checks-bad-isolation checks-bad-vt-share checks-bad-scan-shift checks-bad-xreset checks-bad-iso-x checks-bad-upf \
-  checks-bad-upf-supply checks-bad-flat-timing checks-bad-idle-power checks-bad-handoff checks-bad-model-vs-flat
+  checks-bad-upf-supply checks-bad-flat-timing checks-bad-idle-power checks-bad-handoff checks-bad-model-vs-flat checks-bad-clock-tree-paths
 
 # A simulation passes on a PASS line with no FAIL line and no assertion
 # message ($error or $fatal), within the time limit.

@@ -58,3 +58,51 @@ checks-bad-model-vs-flat: $(SS_LIBS)
 	printf 'set_false_path -through [get_pins {g_tile*/est*}]\n' > $(MODEL_VS_FLAT_BAD)/no_est.sdc
 	$(call expect_failure,$(call model_vs_flat,model,ss,$(MODEL_VS_FLAT_BAD)/missing,TILE_LIB=$(MODEL_VS_FLAT_BAD)/none.lib),$(MODEL_VS_FLAT_BAD)/missing.log,FAIL input: missing)
 	$(call expect_failure,$(call model_vs_flat,model,ss,$(MODEL_VS_FLAT_BAD)/no_paths,SDC_OVERRIDE=$(MODEL_VS_FLAT_BAD)/no_est.sdc),$(MODEL_VS_FLAT_BAD)/no_paths.log,FAIL group est: no setup paths)
+
+# Clock-tree paths of both levels' Liberty models against the register
+# arrivals of flat timing, mode func, at SS and FF. The tile is timed alone
+# with the clock slew that its views assume, the top with every tile as its
+# routed netlist.
+CLOCK_TREE_PATHS ?= $(BUILD)/clock_tree_paths
+CLOCK_TREE_PATHS_TOLERANCE := 5
+CLOCK_TREE_PATHS_CORNERS := ss ff
+CLOCK_TREE_PATHS_RUNS := $(foreach corner,$(CLOCK_TREE_PATHS_CORNERS),tile_$(corner) top_$(corner))
+CLOCK_TREE_PATHS_SUMMARIES := $(foreach corner,$(CLOCK_TREE_PATHS_CORNERS),$(TILE)_$(corner).summary $(TOP)_$(corner).summary)
+clock_slew = $(patsubst $(1):%,%,$(filter $(1):%,$(TILE_VIEW_CLOCK_SLEW)))
+
+.PHONY: check-clock-tree-paths checks-bad-clock-tree-paths
+
+# $(1): tile or top, $(2): corner, $(3): report folder, $(4): further settings
+define clock_tree_paths
+	$(if $(filter tile,$(1)),DESIGN=$(TILE) MODEL_LIB=$(TILE_FINAL_VIEWS)/$(TILE)_$(2).lib \
+	  NETLIST=$(TILE_FINAL_VIEWS)/$(TILE).v SPEF=$(TILE_FINAL_VIEWS)/$(TILE).spef \
+	  SDC=constraints/$(TILE)_func.sdc CLOCK_SLEWS="clk_smp $(call clock_slew,$(2))",\
+	DESIGN=$(TOP) MODEL_LIB=$(TOP_FINAL_VIEWS)/$(TOP)_$(2).lib MACRO_LIBS=$(SRAM_LIB) \
+	  NETLIST=$(TOP_FINAL_VIEWS)/$(TOP).v SPEF=$(TOP_FINAL_VIEWS)/$(TOP).spef SDC=constraints/$(TOP)_func.sdc \
+	  TILE=$(TILE) TILES=$(CHECK_TILES) TILE_NETLIST=$(TILE_FINAL_VIEWS)/$(TILE).v TILE_SPEF=$(TILE_FINAL_VIEWS)/$(TILE).spef) \
+	CORNER=$(2) LIBS="$(MODEL_VS_FLAT_LIBS_$(2))" TOLERANCE_PS=$(CLOCK_TREE_PATHS_TOLERANCE) REPORTS=$(3) $(4) \
+	timeout $(MODEL_VS_FLAT_SECONDS) sta -no_init -threads 1 -exit scripts/clock_tree_paths.tcl
+endef
+
+$(CLOCK_TREE_PATHS)/%.status: FORCE $(SS_LIBS) $(FF_LIBS)
+	@mkdir -p $(@D)
+	@rm -f $(@D)/$*.summary $@
+	@$(call clock_tree_paths,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),) > $(@D)/$*.log 2>&1; echo $$? > $@
+	@grep -h '^FAIL\|^PASS' $(@D)/$*.log || echo "FAIL $*: no verdict, see $(@D)/$*.log"
+
+check-clock-tree-paths: $(addprefix $(CLOCK_TREE_PATHS)/,$(CLOCK_TREE_PATHS_RUNS:=.status))
+	@cd $(CLOCK_TREE_PATHS) && { head -qn1 $(CLOCK_TREE_PATHS_SUMMARIES) 2>/dev/null | head -1; \
+	  for summary in $(CLOCK_TREE_PATHS_SUMMARIES); do tail -n +2 $$summary 2>/dev/null || echo "no $$summary, see the run's log"; done; \
+	} > table.txt
+	@cat $(CLOCK_TREE_PATHS)/table.txt
+	@failed=$$(cd $(CLOCK_TREE_PATHS) && grep -Lx 0 $(CLOCK_TREE_PATHS_RUNS:=.status)); \
+	  [ -z "$$failed" ] || { echo "clock-tree paths failed: $$failed"; exit 1; }
+
+# Broken inputs: the model missing, and the top's model as write_timing_model
+# gives it, before its clock-tree paths are written again
+CLOCK_TREE_PATHS_BAD := $(CLOCK_TREE_PATHS)/bad
+
+checks-bad-clock-tree-paths: $(SS_LIBS) $(FF_LIBS)
+	@mkdir -p $(CLOCK_TREE_PATHS_BAD)
+	$(call expect_failure,$(call clock_tree_paths,top,ss,$(CLOCK_TREE_PATHS_BAD)/missing,MODEL_LIB=$(CLOCK_TREE_PATHS_BAD)/none.lib),$(CLOCK_TREE_PATHS_BAD)/missing.log,FAIL input: missing)
+	$(call expect_failure,$(call clock_tree_paths,top,ff,$(CLOCK_TREE_PATHS_BAD)/writer,MODEL_LIB=$(TOP_FINAL_VIEWS)/writer/$(TOP)_ff.lib),$(CLOCK_TREE_PATHS_BAD)/writer.log,FAIL clk_smp min rise: model)

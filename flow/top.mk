@@ -385,14 +385,26 @@ TOP_VIEW_FILES := $(foreach suffix,.spef .v .lef _ss.lib _tt.lib _ff.lib,$(TOP_F
 top-views-final: $(TOP_VIEW_FILES)
 
 $(TOP_FINAL_VIEWS)/.stamp: $(TOP_VIEWS_DB) FORCE
-	$(call hash_stamp,$(TOP_VIEWS_DB) flow/top/views.tcl flow/view_header.tcl constraints/$(TOP)_func.sdc $(TOP_SDC),\
-	  $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(RCX_RULES))
+	$(call hash_stamp,$(TOP_VIEWS_DB) flow/top/views.tcl flow/top/tile_spans.tcl flow/view_header.tcl \
+	  constraints/$(TOP)_func.sdc $(TOP_SDC) $(TILE_SDC),$(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(RCX_RULES))
+
+# Each corner in two passes around a session that times the routed tile at
+# the clock slews of the first pass (see flow/top/views.tcl)
+TOP_TILE_SPANS := $(TOP_FINAL_VIEWS)/tile_spans
 
 $(TOP_VIEW_FILES) &: $(TOP_FINAL_VIEWS)/.stamp $(TILE_VIEWS)/$(TILE)_ss.lib
-	@mkdir -p $(TOP_FINAL_VIEWS)/logs
+	@mkdir -p $(TOP_FINAL_VIEWS)/logs $(TOP_TILE_SPANS)
 	for corner in ss tt ff; do \
 	  case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
-	  $(TOP_ENV) STAGE_IN=$(TOP_VIEWS_DB) VIEWS=$(TOP_FINAL_VIEWS) RCX_RULES=$(RCX_RULES) CORNER=$$corner LIBS="$$libs" \
-	  MACRO_LIBS="$(TILE_VIEWS)/$(TILE)_$$corner.lib $(SRAM_LIB)" \
-	  $(OPENROAD_TOP) -log $(TOP_FINAL_VIEWS)/logs/views_$$corner.log flow/top/views.tcl || exit 1; \
+	  for pass in 1 2; do \
+	    spans=$$([ $$pass = 2 ] && echo $(TOP_TILE_SPANS)/spans_$$corner.txt); \
+	    $(TOP_ENV) STAGE_IN=$(TOP_VIEWS_DB) VIEWS=$(TOP_FINAL_VIEWS) RCX_RULES=$(RCX_RULES) CORNER=$$corner LIBS="$$libs" \
+	    MACRO_LIBS="$(TILE_VIEWS)/$(TILE)_$$corner.lib $(SRAM_LIB)" TILE_LIB=$(TILE_VIEWS)/$(TILE)_$$corner.lib \
+	    PIN_SLEWS=$(TOP_TILE_SPANS)/pin_slews_$$corner.txt TILE_SPANS=$$spans \
+	    $(OPENROAD_TOP) -log $(TOP_FINAL_VIEWS)/logs/views_$${corner}_$$pass.log flow/top/views.tcl || exit 1; \
+	    [ $$pass = 2 ] || LIBS="$$libs" TILE_MASTER=$(TILE) TILE_NETLIST=$(TILE_VIEWS)/$(TILE).v \
+	      TILE_SPEF=$(TILE_VIEWS)/$(TILE).spef TILE_SDC=$(TILE_SDC) PIN_SLEWS=$(TOP_TILE_SPANS)/pin_slews_$$corner.txt \
+	      TILE_SPANS=$(TOP_TILE_SPANS)/spans_$$corner.txt \
+	      sta -no_init -exit flow/top/tile_spans.tcl > $(TOP_FINAL_VIEWS)/logs/tile_spans_$$corner.log 2>&1 || exit 1; \
+	  done; \
 	done

@@ -6,6 +6,9 @@ foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(STAGE_IN)
+foreach library [get_libs *] {
+  puts "liberty [get_name $library]"
+}
 
 source $::env(FLOW_DIR)/view_header.tcl
 
@@ -15,7 +18,7 @@ set corner $::env(CORNER)
 file mkdir $views
 
 # Parasitics, abstract and netlist, written once at the slow corner
-if {$corner eq "ss"} {
+if {$corner eq "ss" && !([info exists ::env(TILE_SPANS)] && $::env(TILE_SPANS) ne "")} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $views/$design.spef
@@ -50,5 +53,155 @@ unset_timing_derate
 
 # Port loads set after the parasitics are timed wrongly until these are read again
 read_spef $views/$design.spef
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+file mkdir $views/writer
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/writer/${design}_$corner.lib
+
+# Clock-tree paths
+# write_timing_model chooses the earliest and latest sink by its latency with
+# a tile's own clock-tree path added, but then writes only the arrival at that
+# sink's pin. Its figures therefore leave out the tiles' trees, so they are
+# written again from this session's arrivals: every register of the top, and
+# every tile's clock pin plus that tile model's own paths.
+report_clock_latency -include_internal_latency -digits 3
+
+proc clock_edge_arrivals {pin clock} {
+  sta::redirect_string_begin
+  report_arrival -digits 5 $pin
+  set lines [sta::redirect_string_end]
+  set found {}
+  foreach line [split $lines \n] {
+    if {[regexp "^\\([get_name $clock] (\\^|v)\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> edge rise_min rise_max fall_min fall_max]} {
+      set rf [expr {$edge eq "^" ? "rise" : "fall"}]
+      set early [expr {$rf eq "rise" ? $rise_min : $fall_min}]
+      set late [expr {$rf eq "rise" ? $rise_max : $fall_max}]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        utl::error FLW 47 "unparsed $rf arrival of [get_name $clock] at [get_full_name $pin]: $line"
+      }
+      dict set found $rf [list $early $late]
+    }
+  }
+  return $found
+}
+
+# Groups of the form the writer gives, one pattern to read the values and
+# one to replace them
+set read_form {timing\(\) \{\s+timing_sense : positive_unate;\s+timing_type : TYPE;\s+cell_rise\(scalar\) \{\s+values\("([-0-9.eE]+)"\);\s+\}\s+cell_fall\(scalar\) \{\s+values\("([-0-9.eE]+)"\);}
+set write_form {(timing\(\) \{\s+timing_sense : positive_unate;\s+timing_type : TYPE;\s+cell_rise\(scalar\) \{\s+values\(")[-0-9.eE]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[-0-9.eE]+("\);)}
+
+# A tile's own clock-tree paths
+# The tile's model gives them at the clock slew that its views assume (40 ps
+# at SS). The derivative's SLVT tile gates give about 27 ps rising and 22 ps
+# falling, so there the model reads the tile's registers up to 5 ps late.
+# The first pass takes the model's paths and records the slews at the tile
+# clock pins, flow/top/tile_spans.tcl times the routed tile at those slews,
+# and the second pass takes its arrivals.
+set handle [open $::env(TILE_LIB) r]
+set tile_text [read $handle]
+close $handle
+set tile_paths {}
+foreach side {min max} {
+  set form [string map [list TYPE ${side}_clock_tree_path] $read_form]
+  if {[regexp -all $form $tile_text] != 1} {
+    utl::error FLW 48 "$::env(TILE_LIB) has not exactly one positive-unate ${side}_clock_tree_path"
+  }
+  regexp $form $tile_text -> rise fall
+  dict set tile_paths $side rise $rise
+  dict set tile_paths $side fall $fall
+}
+set second_pass [expr {[info exists ::env(TILE_SPANS)] && $::env(TILE_SPANS) ne ""}]
+if {$second_pass} {
+  set handle [open $::env(TILE_SPANS) r]
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line side edge value
+    puts "tile clock-tree path $side $edge: [dict get $tile_paths $side $edge] ps in the model, $value ps at the top's slew"
+    dict set tile_paths $side $edge $value
+  }
+  close $handle
+}
+set tile_clocks [regexp -all -inline {pin\("([^"]+)"\) \{\s+direction : input;\s+clock : true;} $tile_text]
+if {[llength $tile_clocks] != 2} {
+  utl::error FLW 58 "$::env(TILE_LIB) has not exactly one clock pin"
+}
+set tile_clock [lindex $tile_clocks 1]
+
+set tiles [get_cells -filter "ref_name == $::env(TILE_MASTER)" *]
+if {!$second_pass} {
+  set handle [open $::env(PIN_SLEWS) w]
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      set slews [lmap tile $tiles {
+        get_property [get_pins -of_objects $tile -filter "name == $tile_clock"] slew_${side}_$edge
+      }]
+      puts $handle "$side $edge [format %.2f [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]]"
+    }
+  }
+  close $handle
+}
+set handle [open $views/writer/${design}_$corner.lib r]
+set text [read $handle]
+close $handle
+foreach clock [all_clocks] {
+  set port [get_name $clock]
+  set waveform [lmap time [$clock waveform] {expr {$time / [sta::unit_scale time]}}]
+  set edge_time [dict create rise [lindex $waveform 0] fall [lindex $waveform 1]]
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(TILE_MASTER)} {
+      lappend sinks $pin {min {rise 0 fall 0} max {rise 0 fall 0}}
+    }
+  }
+  foreach tile $tiles {
+    set pin [get_pins -of_objects $tile -filter "name == $tile_clock"]
+    if {[dict size [clock_edge_arrivals $pin $clock]]} {
+      lappend sinks $pin $tile_paths
+    }
+  }
+  set extremes {}
+  foreach {pin internal} $sinks {
+    set found [clock_edge_arrivals $pin $clock]
+    foreach rf {rise fall} {
+      if {![dict exists $found $rf]} {
+        utl::error FLW 49 "no $rf arrival of $port at [get_full_name $pin]"
+      }
+      lassign [dict get $found $rf] early late
+      set early [expr {$early - [dict get $edge_time $rf] + [dict get $internal min $rf]}]
+      set late [expr {$late - [dict get $edge_time $rf] + [dict get $internal max $rf]}]
+      if {![dict exists $extremes min $rf] || $early < [lindex [dict get $extremes min $rf] 0]} {
+        dict set extremes min $rf [list $early [get_full_name $pin]]
+      }
+      if {![dict exists $extremes max $rf] || $late > [lindex [dict get $extremes max $rf] 0]} {
+        dict set extremes max $rf [list $late [get_full_name $pin]]
+      }
+    }
+  }
+  if {![dict size $extremes]} {
+    utl::error FLW 55 "clock $port reaches no register"
+  }
+
+  set start [string first "\n    pin(\"$port\") \{" $text]
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  if {$start < 0} {
+    utl::error FLW 56 "no pin $port in the written model"
+  }
+  set body [string range $text $start $end-1]
+  foreach side {min max} {
+    set form [string map [list TYPE ${side}_clock_tree_path] $write_form]
+    lassign [dict get $extremes $side rise] rise rise_sink
+    lassign [dict get $extremes $side fall] fall fall_sink
+    set count [regsub $form $body "\\1[format %.5f $rise]\\2[format %.5f $fall]\\3" body]
+    if {$count != 1} {
+      utl::error FLW 57 "pin $port of the written model has $count positive-unate ${side}_clock_tree_path groups"
+    }
+    puts "clock-tree path $port $side: rise [format %.1f $rise] ps at $rise_sink, fall [format %.1f $fall] ps at $fall_sink"
+  }
+  set note "\n      /* Clock-tree paths written again by flow/top/views.tcl from the register arrivals, since write_timing_model leaves out the tiles' own clock-tree paths */"
+  regsub {(clock : true;\n\s+capacitance : [-0-9.eE]+;)} $body "\\1$note" body
+  set text "[string range $text 0 $start-1]$body[string range $text $end end]"
+}
+set handle [open $views/${design}_$corner.lib w]
+puts -nonewline $handle $text
+close $handle
 add_generator_line $views/${design}_$corner.lib "/* Generated by make top-views-final (flow/top/views.tcl) */"
