@@ -97,6 +97,72 @@ at TT and 10.6 ps at FF, and the 80 ``hclk`` port registers within 1.1 ps.
 Sign-off allows 50 ps and 125 ps (the ``port_skew`` items of its check
 ``clocks``).
 
+The top's Liberty models (``views/picrite_anc/picrite_anc_<corner>.lib``)
+carry the block's own latency as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin. A chip tree that balances the
+block against its other sinks can take the insertion delay from them.
+They are the earliest and latest clock arrival over every register that
+the clock reaches, the SRAM and the tiles' registers included, timed like
+every other arc of the model without on-chip variation and without a
+driver on the clock pin. The chip adds its own derates, which is why the
+sign-off arrivals above, with the 5% derates and a BUFx2 driver, are
+later. The table gives the figures of release 1.0.2 (rise, then fall) and
+the flat arrivals that ``make check-clock-tree-paths`` holds them against,
+which it requires within 5 ps. Both come from the clean run of commit
+``2d4be7e``.
+
+.. list-table:: Clock-tree paths of the top model, release 1.0.2 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+     - Flat, earliest
+     - Flat, latest
+   * - ``clk_smp``
+     - SS
+     - 386.2, 419.2
+     - 460.2, 492.5
+     - 386.2, 416.9
+     - 460.2, 492.5
+   * - ``clk_smp``
+     - TT
+     - 296.2, 307.0
+     - 350.8, 367.3
+     - not timed
+     - not timed
+   * - ``clk_smp``
+     - FF
+     - 239.5, 243.0
+     - 291.1, 303.0
+     - 237.9, 241.2
+     - 291.1, 303.2
+   * - ``hclk``
+     - SS
+     - 47.0, 48.7
+     - 54.5, 55.8
+     - 47.0, 48.7
+     - 54.5, 55.8
+   * - ``hclk``
+     - TT
+     - 35.9, 36.5
+     - 41.7, 42.4
+     - not timed
+     - not timed
+   * - ``hclk``
+     - FF
+     - 29.7, 29.9
+     - 34.8, 35.4
+     - 29.7, 29.9
+     - 34.8, 35.4
+
+Releases 1.0 and 1.0.1 carried other figures. The view writer left out a
+tile's own tree wherever a tile was the earliest or latest sink, which gave
+128.9 to 157.1 ps for ``clk_smp`` at FF, and at TT a minimum above the
+maximum (``runs/clock_tree_paths.rst``). Take the figures of 1.0.2, which
+describe the same layout.
+
 Inside the block, each tile's clock comes from its own clock gate
 ``g_tile[i].u_icg`` in the spine. The flow places the gate beside the
 tile's ``clk_smp`` pin and sizes it until the slew at the pin is at most
@@ -648,6 +714,10 @@ built (equal, and Liberty figures within 1%) for every view that the
 level's configuration lists under ``[[rebuilt]]``. The committed views are
 those of the clean run of commit ``30690c3``, and both configurations list
 them. The release runs (README, section Release) judged them.
+For release 1.0.2 the clean run of commit ``2d4be7e`` wrote the top's
+three Liberty files again. They differ from 1.0.1's only in the
+clock-tree paths of their clock pins (see Clocks), and the top's view
+stage keeps the writer's own file in ``views/final/writer/``.
 
 The power intent is ``constraints/picrite_anc.upf`` (UPF 2.1). It loads
 ``constraints/picrite_anc_domains.upf`` with the domains, the isolation
@@ -691,6 +761,9 @@ voltages (both 0.7 V).
    * - LEF and Liberty of both levels, committed under ``views/``
      - sign-off's ``rebuilt`` check in the release runs
      - see the README, section Release
+   * - Clock-tree paths of both levels' Liberty models, SS and FF
+     - ``make check-clock-tree-paths``, against flat register arrivals
+     - within 5 ps (the tile's exact, the top's within 2.3 ps)
    * - Top netlist and SPEF
      - ``make check-flat-timing``, ``make model-vs-flat``, and the SPEF by
        ``make check-idle-power``
@@ -1270,50 +1343,71 @@ TT and 15.0 ps at FF, and the 80 ``hclk`` port registers within 1.4 ps.
 Sign-off allows 50 ps and 125 ps (the ``port_skew`` items of check
 ``clocks`` in the same ``report.json``).
 
-The derivative's Liberty models, written from the same database and
-committed as ``views/picrite_anc16/picrite_anc16_ss.lib`` and
-``picrite_anc16_ff.lib`` (byte for byte the run's files in
-``build/sixteen/picrite_anc16/views/final``), put the following
-clock-tree figures on the clock pins.
+The derivative's Liberty models (``views/picrite_anc16/``) carry the
+block's latency as ``min_clock_tree_path`` and ``max_clock_tree_path``, as
+described for 1.0 in Clocks, so a chip tree can take the insertion delay
+from them. The table gives the figures of release 1.1.1 (rise, then fall)
+beside the flat arrivals that ``make PRODUCT=picrite_anc16
+check-clock-tree-paths`` holds them against, both from the clean run of
+commit ``2d4be7e``. They carry no derate and no driver, so they lie below
+the sign-off arrivals in the table above.
 
-.. list-table:: Clock-tree paths in the Liberty models of release 1.1 (ps, rise and fall)
+.. list-table:: Clock-tree paths of the derivative top model, release 1.1.1 (ps)
    :header-rows: 1
 
    * - Clock
      - Corner
      - ``min_clock_tree_path``
      - ``max_clock_tree_path``
+     - Flat, earliest
+     - Flat, latest
    * - ``clk_smp``
      - SS
-     - 300.0, 317.7
-     - 322.9, 340.9
+     - 492.4, 511.4
+     - 581.2, 621.2
+     - 489.8, 509.0
+     - 580.8, 620.7
+   * - ``clk_smp``
+     - TT
+     - 375.2, 386.8
+     - 441.0, 460.3
+     - not timed
+     - not timed
    * - ``clk_smp``
      - FF
-     - 197.7, 203.4
+     - 309.3, 314.5
+     - 364.9, 379.3
+     - 307.9, 312.7
      - 364.9, 379.3
    * - ``hclk``
      - SS
      - 49.4, 51.0
      - 57.0, 58.2
+     - 49.4, 51.0
+     - 57.0, 58.2
+   * - ``hclk``
+     - TT
+     - 38.0, 38.7
+     - 43.8, 44.5
+     - not timed
+     - not timed
    * - ``hclk``
      - FF
      - 31.6, 31.8
      - 36.5, 37.2
+     - 31.6, 31.8
+     - 36.5, 37.2
 
-They do not describe the top's registers. At SS the latest ``clk_smp``
-figure lies 223.1 ps before the earliest register. At FF the figures span
-197.7 to 379.3 ps where the registers span 347.5 to 375.5 ps. The latest
-``hclk`` figures lie 19.8 ps (SS) and 6.3 ps (FF) before the earliest
-``hclk`` register. The SS figures and the FF minimum lie below the
-arrivals at the tiles' clock pins in the late stage's clock report
-(``build/sixteen/picrite_anc16/reports/5_4_slew_arrival.rpt``, 346.5 to
-358.7 ps at SS and 216.9 to 220.2 ps at FF). We have not traced which
-sinks the view writer takes. The model's clock-to-output arcs include the
-tree, since ``smp_out_data[29]`` leaves 813.3 ps after the ``clk_smp`` edge
-at SS into 1.44 fF, well after any register's clock. A chip tree that
-balances the macro's clock pins must therefore take the insertion delay
-from the register arrivals above, not from ``min_clock_tree_path`` or
-``max_clock_tree_path``.
+The earliest and latest ``clk_smp`` registers at SS are inside the tiles,
+and the tile model's own paths are timed at a 40 ps clock slew where the
+SLVT tile gates give about 27 ps rising and 21 ps falling. The view stage
+therefore times the routed tile at the slews that it finds at the tile
+pins before it writes these figures (``runs/clock_tree_paths.rst``).
+
+Release 1.1 carried figures that left out the tiles' own trees wherever a
+tile was the earliest or latest sink, 300.0 to 340.9 ps for ``clk_smp`` at
+SS. Take the figures of 1.1.1, which describe the same layout. The
+model's clock-to-output arcs always included the tree.
 
 Tile clocks
 ~~~~~~~~~~~
@@ -1526,6 +1620,9 @@ files above. ``make PRODUCT=picrite_anc16 handoff`` gathers them into
 ``build/sixteen/handoff/`` with a manifest, as described in Views for 1.0.
 In the clean run of commit ``0e58d16`` it handed off 25 files from that
 commit, with no file modified in the checkout.
+For release 1.1.1 the clean run of commit ``2d4be7e`` wrote the top's
+three Liberty files again, with new clock-tree paths on the clock pins
+(see Clock latency). The tile's views and the top's LEF are those of 1.1.
 
 Isolation, restore and MBIST on the derivative's final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1709,8 +1806,6 @@ together. The derivative's own figures and gaps are these:
   are not judged (232,384 in 20 rules at the top, 8,513 in 13 at the
   tile). These are the notes of check ``drc`` in both runs'
   ``report.json``.
-* The Liberty models' clock-tree paths do not match the top's register
-  arrivals (see Clock latency above), and the cause was not traced.
 * The tile clock stage's wire estimate was fitted to one routed top (that
   of commit ``80cd9b1``) and put every tile 2 to 7 ps later than the
   extraction (``4_1_tile_clocks_balance.rpt`` against

@@ -308,3 +308,33 @@ records beside this file give the reports behind each row.
      - 0
      - 8,058.7 and 90,261.9 um2
      - tile_clocks.rst, README (Release 1.1)
+   * - development checkout, both tops' views written again on the databases of b6b591b (flow of 2d4be7e)
+     - top, both designs
+     - views only; the tile model's own paths left picrite_anc16 7.2 ps off flat at SS, the tile timed at the pin slews brought every figure within 2.5 ps
+     - as 1.0.1 and 1.1
+     - 0
+     - as 1.0.1 and 1.1
+     - 0
+     - 0
+     - as 1.0.1 and 1.1
+     - clock_tree_paths.rst
+   * - ``make signoff`` of commit 2d4be7e in a new clone (release 1.0.2)
+     - both
+     - SIGNOFF PASS at both levels, committed views rebuilt, every own check passes (24), make exits 0; databases and stage reports equal those of 1.0.1's flow
+     - +28.5 tile, +18.4 top
+     - 0
+     - +12.8 tile, +4.0 top
+     - 0
+     - 0
+     - 4,268 and 53,292 um2
+     - clock_tree_paths.rst, README (Release)
+   * - ``make PRODUCT=picrite_anc16 signoff`` of commit 2d4be7e in a new clone (release 1.1.1)
+     - both, derivative
+     - SIGNOFF PASS at both levels, committed views rebuilt, outline goals met, every own check passes (24), make exits 0; tile DEF, SPEF, views and stage reports equal those of 1.1's flow, the tile's databases from global route on differ in 398 bytes
+     - +21.9 tile, +32.7 top
+     - 0
+     - +14.0 tile, +7.5 top
+     - 0
+     - 0
+     - 8,058.7 and 90,261.9 um2
+     - clock_tree_paths.rst, README (Release)

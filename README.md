@@ -21,20 +21,29 @@ column at mid-height.
 
 ## Status
 
-Two releases are signed off, each from one `make signoff` in a fresh clone
-with an empty `build/` and an empty `HOME`, followed by
+Four releases are signed off, each from one `make signoff` in a fresh
+clone with an empty `build/` and an empty `HOME`, followed by
 `signoff run --record` and `signoff run --release` on that run's
-databases (see Release below).
+databases (see Release below). The current ones are 1.0.2 and 1.1.1.
 
-* Release 1.0.1, eight carriers (`anc_tile`, `picrite_anc`), is commit
-  `da19d1b`. It is release 1.0 rebuilt with a corrected tile timing model
-  (`runs/clock_model.rst`). Its figures below come from the clean run of
-  commit `0dbfb52`.
-* Release 1.1, sixteen carriers (`anc_tile2`, `picrite_anc16`), is commit
-  `e57378f`. Its figures, in Sixteen-carrier derivative below, come from
-  the clean run of commit `0e58d16`, which differs from the release only
-  by that run's figures in `runs/signoff.csv` and by documents.
+* Release 1.0.2, eight carriers (`anc_tile`, `picrite_anc`), and release
+  1.1.1, sixteen carriers (`anc_tile2`, `picrite_anc16`), are one commit,
+  named in Release below. They differ from 1.0.1 and 1.1 only by the
+  tops' Liberty models, whose `min_clock_tree_path` and
+  `max_clock_tree_path` now give the earliest and latest register
+  arrival, the tiles' registers included (`runs/clock_tree_paths.rst`).
+  Layouts, tile views and every other figure are those of 1.0.1 and 1.1.
+  Their clean runs are of commit `2d4be7e`, which differs from the
+  release only by documents.
+* Release 1.0.1 is commit `da19d1b`. It is release 1.0 rebuilt with a
+  corrected tile timing model (`runs/clock_model.rst`). Its figures below
+  come from the clean run of commit `0dbfb52`.
+* Release 1.1 is commit `e57378f`. Its figures, in Sixteen-carrier
+  derivative below, come from the clean run of commit `0e58d16`.
 
+The figures in the two target tables are those of 1.0.1 and 1.1, and the
+clean runs of `2d4be7e` gave the same ones. The one row that is new in
+1.0.2 and 1.1.1, the clock-tree paths of the top models, names its run.
 Nothing is pending in `signoff/pending`. The open points of each release
 are listed with its figures.
 
@@ -66,6 +75,7 @@ are listed with its figures.
 | Coverage, lines and branches | 90% | 99.6% and 99.6% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 97% and 95% | sign-off, `runs/mutants.rst` |
 | Outline | tile at most 4,270 um2, die at most 53,300 um2 | 4,268 um2 (46.2 x 92.3 um), 53,292 um2 (131.8 x 404.5 um) | sign-off goals |
+| Clock-tree paths of the Liberty models against flat register arrivals (1.0.2) | within 5 ps at SS and FF | tile exact, top within 2.3 ps | `make check-clock-tree-paths`, clean run of `2d4be7e` |
 
 The tile has 19,166 cells at synthesis with one notch per tile and 2,309
 um2 of cells at 58%. The top has 9,715 cells of its own at synthesis and
@@ -86,14 +96,14 @@ reads the UPF's supply half, which the project's own
 `make check-upf-supply` holds against the routed top instead. The tile
 model's hold optimism at FF that 1.0 listed came from the clock port's
 driver left in the view writer and is fixed in 1.0.1
-(`runs/clock_model.rst`). The top's Liberty models carry
-`min_clock_tree_path` and `max_clock_tree_path` figures that lie away from
-the arrivals at its registers (at SS 386 to 492 ps against 405 to 458 ps,
-at FF 129 to 166 ps against 256 to 288 ps), so the chip must take the
-macro's clock latency from the integration notes. Mutant survivors and why
-each stands are in `runs/mutants.rst`.
+(`runs/clock_model.rst`). The top's Liberty models of 1.0 and 1.0.1 carry
+`min_clock_tree_path` and `max_clock_tree_path` figures that leave out a
+tile's own tree wherever a tile is the earliest or latest sink (at FF 129
+to 157 ps for `clk_smp`, against 238 to 291 ps at the registers). Release
+1.0.2 corrects them. Mutant survivors and why each stands are in
+`runs/mutants.rst`.
 
-## Sixteen-carrier derivative (release 1.1)
+## Sixteen-carrier derivative (releases 1.1 and 1.1.1)
 
 The derivative puts two notches in each of the eight tiles, so it tracks
 sixteen carriers with the same ports, clocks, modes, port budgets and
@@ -148,6 +158,7 @@ do. Flat hold at FF rose from +3.6 to +7.5 ps.
 | Coverage, lines and branches | 90% | tile 100% and 100%, top 99.6% and 99.5% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | tile 100% and 80%, top 100% and 95% | sign-off, `runs/mutants.rst` |
 | Outline | tile at most 8,060 um2, die at most 90,270 um2 | 8,058.7 um2 (63.5 x 126.9 um), 90,261.9 um2 (166.3 x 542.7 um) | sign-off goals |
+| Clock-tree paths of the Liberty models against flat register arrivals (1.1.1) | within 5 ps at SS and FF | tile exact, top within 2.5 ps | `make PRODUCT=picrite_anc16 check-clock-tree-paths`, clean run of `2d4be7e` |
 
 The two-notch tile has 36,726 cells and 2,011 flops at synthesis, 1.53
 times the 24,000-cell estimate, and 4,444 um2 of cells at 58.6%. The top
@@ -174,16 +185,52 @@ Open points of release 1.1:
   at FF, since the estimate that balances them reads 2 to 7 ps late there.
   Its clock-wire capacitances were measured on one routed top.
 * The four row domains above deviate from release 1.0's single domain.
-* The Liberty models' `min_clock_tree_path` and `max_clock_tree_path` of
-  both tops lie well away from the arrivals at their registers (for
-  `picrite_anc16` at SS, 300 to 341 ps against 564 to 600 ps). The chip
-  must take the macro's clock latency from the register arrivals in the
-  integration notes. The cause in the view writer was not traced, and
-  changing it would change release 1.0.1's views.
+* The derivative tile's global-route stage wrote a database that differs
+  in 398 bytes between two clean runs of the same flow, with the same
+  routed layout (see Release). An incremental build then routes the tile
+  again.
+* Release 1.1's top Liberty models leave out the tiles' own trees in
+  `min_clock_tree_path` and `max_clock_tree_path` (at SS 300 to 341 ps
+  for `clk_smp`, against 490 to 621 ps at the registers). Release 1.1.1
+  corrects them, and its top view stage times the routed tile at the
+  clock slews of its pins, since the tile model's own paths are written at
+  a 40 ps slew where the SLVT gates give 21 to 27 ps.
 * The figures that touch the SRAM rest on its typical-only model, and
   each level has one SPEF, as for release 1.0.1.
 
 ## Release
+
+### Releases 1.0.2 and 1.1.1
+
+Releases 1.0.2 (eight carriers) and 1.1.1 (sixteen carriers) are the
+commit that brings this section. It differs from commit `2d4be7e` only
+by documents, since the record runs left `runs/signoff.csv` as it was.
+`make signoff` and `make
+PRODUCT=picrite_anc16 signoff` of `2d4be7e` ran side by side, each in a
+fresh clone with an empty `build/` and an empty `HOME` at 8 threads. Both
+exited 0 with SIGNOFF PASS at all four levels, `rebuilt` and the outline
+goals included, and each passed all 24 of its own checks, the clock-tree
+paths of the models among them. Then `signoff run --record` at `2d4be7e`
+and `signoff run --release` at the release commit ran on each clone's
+databases, with the same empty `HOME`. Their verdict lines are in
+`runs/release_1.0.2_1.1.1.txt`, with the clock-tree path tables of both
+clean runs. Both clones had the locked limits beside them, so every run
+compared the lock.
+
+Only the tops' Liberty models differ from 1.0.1 and 1.1. Clean runs of
+commit `b6b591b`, which has the flow of 1.0.1 and 1.1, were made in two
+other clones the same day. Against them, every stage report of both
+designs (85 and 102), every tile view and the final databases of both
+levels of 1.0.2 are byte for byte the same. The GDS and SPEF files differ only in the date
+in their headers. The derivative tile's global-route database differs in
+398 bytes of the same size, and so do its routed and final databases and
+their stage stamps, while its DEF, SPEF and views are equal, so its
+layout is the same. This global-route step is therefore not repeatable to
+the byte, which an incremental build sees as a changed input. Checked out
+at `2d4be7e`, the two clones of `b6b591b` changed one stage stamp each,
+that of the top's views, and wrote only the top's views again. `make
+handoff` gathered 23 files for 1.0.2 and 25 for 1.1.1, each with a
+manifest from commit `2d4be7e` and no file modified in the checkout.
 
 ### Release 1.1
 
