@@ -27,8 +27,8 @@ clone with an empty `build/` and an empty `HOME`, followed by
 databases (see Release below). The current ones are 1.0.2 and 1.1.1.
 
 * Release 1.0.2, eight carriers (`anc_tile`, `picrite_anc`), and release
-  1.1.1, sixteen carriers (`anc_tile2`, `picrite_anc16`), are one commit,
-  named in Release below. They differ from 1.0.1 and 1.1 only by the
+  1.1.1, sixteen carriers (`anc_tile2`, `picrite_anc16`), are commit
+  `c876bac`. They differ from 1.0.1 and 1.1 only by the
   tops' Liberty models, whose `min_clock_tree_path` and
   `max_clock_tree_path` now give the earliest and latest register
   arrival, the tiles' registers included (`runs/clock_tree_paths.rst`).
@@ -202,8 +202,8 @@ Open points of release 1.1:
 
 ### Releases 1.0.2 and 1.1.1
 
-Releases 1.0.2 (eight carriers) and 1.1.1 (sixteen carriers) are the
-commit that brings this section. It differs from commit `2d4be7e` only
+Releases 1.0.2 (eight carriers) and 1.1.1 (sixteen carriers) are commit
+`c876bac`. It differs from commit `2d4be7e` only
 by documents, since the record runs left `runs/signoff.csv` as it was.
 `make signoff` and `make
 PRODUCT=picrite_anc16 signoff` of `2d4be7e` ran side by side, each in a
@@ -212,7 +212,16 @@ exited 0 with SIGNOFF PASS at all four levels, `rebuilt` and the outline
 goals included, and each passed all 24 of its own checks, the clock-tree
 paths of the models among them. Then `signoff run --record` at `2d4be7e`
 and `signoff run --release` at the release commit ran on each clone's
-databases, with the same empty `HOME`. Their verdict lines are in
+databases, with the same empty `HOME`. The release runs gave:
+
+```
+SIGNOFF PASS anc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF PASS picrite_anc: 31 passed; not applicable: frozen, antenna, faults
+SIGNOFF PASS anc_tile2: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF PASS picrite_anc16: 31 passed; not applicable: frozen, antenna, faults
+```
+
+Every verdict line of the clean, record and release runs is in
 `runs/release_1.0.2_1.1.1.txt`, with the clock-tree path tables of both
 clean runs. Both clones had the locked limits beside them, so every run
 compared the lock.
