@@ -87,5 +87,4 @@ signoff: tile-final tile-views-final
 	grep -h '^PASS\|^FAIL' $(SIGNOFF_LOGS)/ir_sum.log; \
 	$(MAKE) ir-maps IR_MAP_OUT=$(BUILD)/ir_maps > $(SIGNOFF_LOGS)/ir_maps.log 2>&1 || status=1; \
 	grep -h 'worst\|FAIL' $(SIGNOFF_LOGS)/ir_maps.log; \
-	$(if $(ECO),$(MAKE) eco-signoff || status=1;) \
 	exit $$status

@@ -45,7 +45,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

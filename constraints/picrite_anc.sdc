@@ -58,7 +58,7 @@ set ahb [at_mean_arrival hclk]
 
 set smp_inputs [get_ports {smp_in_valid smp_in_data[*]}]
 set smp_outputs [get_ports {smp_out_valid smp_out_data[*]}]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 
 # Chains 0 to 34 shift on clk_smp, chain 35 on hclk
@@ -134,12 +134,12 @@ if {$top_mode in {func tiles_off}} {
 }
 
 # Asynchronous inputs
-# Both resets assert asynchronously into their synchronizers and pwr_nb_good
-# goes through a two-flop synchronizer, so each is only bounded to one
-# clk_smp period and has no hold check
-set async_inputs [get_ports {rst_smp_n hresetn pwr_nb_good}]
-set_input_delay {*}$smp 0 [get_ports {rst_smp_n pwr_nb_good}]
-set_input_delay {*}$ahb 0 [get_ports hresetn]
+# rst_smp_n asserts asynchronously into its synchronizer and pwr_nb_good goes
+# through a two-flop synchronizer, so each is only bounded to one clk_smp
+# period and has no hold check. hresetn is released on an hclk edge, as
+# AHB-Lite requires, and is timed with the other AHB inputs.
+set async_inputs [get_ports {rst_smp_n pwr_nb_good}]
+set_input_delay {*}$smp 0 $async_inputs
 set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
@@ -150,8 +150,10 @@ set smp_sync [get_cells {u_bridge_smp.u_request_sync.stage* u_bridge_smp.u_reset
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $smp_sync
 set_false_path -hold -from [get_clocks hclk] -to $smp_sync
 
-# Address, write flag and data are held while the request is high and are
-# captured only after the synchronized request rises
+# Address, write flag and data have no reset and change only when a new
+# transfer is taken, so they hold while the request is high and for as long
+# after an hclk reset as the clk_smp side may still start from them. They are
+# captured only after the synchronized request rises.
 set request_data [get_cells {bridge_address* bridge_write* bridge_wdata*}]
 set access_data [get_cells {access_address* access_write* access_wdata*}]
 set_max_delay 1000 -ignore_clock_latency -from $request_data -to $access_data
@@ -164,8 +166,10 @@ set ahb_sync [get_cells {u_bridge_hclk.u_acknowledge_sync.stage* u_bridge_hclk.u
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_smp] -to $ahb_sync
 set_false_path -hold -from [get_clocks clk_smp] -to $ahb_sync
 
-# Read data and error are held while the acknowledge is high and are
-# captured only after the synchronized acknowledge rises
+# Read data and error have no reset and change only when an access ends, so
+# they hold while the acknowledge is high and for as long after a clk_smp
+# reset as the hclk side may still complete from them. They are captured
+# only after the synchronized acknowledge rises.
 set acknowledge_data [get_cells {acknowledge_data* acknowledge_error*}]
 set response [get_cells {ahb_hrdata* ahb_hresp* ahb_hreadyout*}]
 set_max_delay 1000 -ignore_clock_latency -from $acknowledge_data -to $response

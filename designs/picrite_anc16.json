@@ -46,7 +46,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

@@ -134,7 +134,7 @@ diff -ruN a/rtl/anc_smp_regs.sv b/rtl/anc_smp_regs.sv
 diff -ruN a/rtl/picrite_anc_body.svh b/rtl/picrite_anc_body.svh
 --- a/rtl/picrite_anc_body.svh
 +++ b/rtl/picrite_anc_body.svh
-@@ -148,6 +148,8 @@
+@@ -154,6 +154,8 @@
    logic       context_clear;
    logic [1:0] context_cleared;
    logic [3:0] context_valid;
@@ -143,7 +143,7 @@ diff -ruN a/rtl/picrite_anc_body.svh b/rtl/picrite_anc_body.svh
  
    anc_smp_regs u_regs (
      .clk(clk_smp),
-@@ -179,7 +181,9 @@
+@@ -185,7 +187,9 @@
      .context_clear(context_clear),
      .context_cleared(context_cleared),
      .context_valid(context_valid),
@@ -154,7 +154,7 @@ diff -ruN a/rtl/picrite_anc_body.svh b/rtl/picrite_anc_body.svh
    );
  
    // Sample path
-@@ -188,6 +192,7 @@
+@@ -194,6 +198,7 @@
    logic         err_valid;
    logic [75:0]  est_sum;
    logic [511:0] est_clamped;
@@ -162,7 +162,7 @@ diff -ruN a/rtl/picrite_anc_body.svh b/rtl/picrite_anc_body.svh
  
    anc_err_stage u_err_stage (
      .clk(clk_smp),
-@@ -199,7 +204,18 @@
+@@ -205,7 +210,18 @@
      .err_sign(err_sign),
      .err_valid(err_valid),
      .smp_out_valid(smp_out_valid),

@@ -1,5 +1,4 @@
-diff --git a/tb/picrite_anc16_tb.sv b/tb/picrite_anc16_tb.sv
-index bb26d96..47739c6 100644
+diff -ruN a/tb/picrite_anc16_tb.sv b/tb/picrite_anc16_tb.sv
 --- a/tb/picrite_anc16_tb.sv
 +++ b/tb/picrite_anc16_tb.sv
 @@ -4,6 +4,7 @@
@@ -10,8 +9,7 @@ index bb26d96..47739c6 100644
  
  `define ANC_BENCH_DUT picrite_anc16
  `include "picrite_anc_tb_body.svh"
-diff --git a/tb/picrite_anc_tb.sv b/tb/picrite_anc_tb.sv
-index 19e89ab..a65e528 100644
+diff -ruN a/tb/picrite_anc_tb.sv b/tb/picrite_anc_tb.sv
 --- a/tb/picrite_anc_tb.sv
 +++ b/tb/picrite_anc_tb.sv
 @@ -4,6 +4,7 @@
@@ -22,8 +20,7 @@ index 19e89ab..a65e528 100644
  
  `define ANC_BENCH_DUT picrite_anc
  `include "picrite_anc_tb_body.svh"
-diff --git a/tb/picrite_anc_tb_ahb.svh b/tb/picrite_anc_tb_ahb.svh
-index c88e23a..a24b302 100644
+diff -ruN a/tb/picrite_anc_tb_ahb.svh b/tb/picrite_anc_tb_ahb.svh
 --- a/tb/picrite_anc_tb_ahb.svh
 +++ b/tb/picrite_anc_tb_ahb.svh
 @@ -4,7 +4,6 @@
@@ -34,7 +31,7 @@ index c88e23a..a24b302 100644
  
    localparam int STATE_ON = 0;
    localparam int STATE_SAVE = 1;
-@@ -340,8 +339,8 @@
+@@ -341,8 +340,8 @@
      ahb_transfer(1'b0, ADDR_ID, 32'h0, 3'd2, data, resp, waits);
      if (resp != RESP_OKAY) fail($sformatf("ID read: %s", resp_name(resp)));
      else if (waits != 0) fail($sformatf("ID read took %0d wait states", waits));
@@ -45,11 +42,10 @@ index c88e23a..a24b302 100644
    endtask
  
    task automatic power_up(input bit keep_done);
-diff --git a/tb/picrite_anc_tb_body.svh b/tb/picrite_anc_tb_body.svh
-index fdce745..6874cf7 100644
+diff -ruN a/tb/picrite_anc_tb_body.svh b/tb/picrite_anc_tb_body.svh
 --- a/tb/picrite_anc_tb_body.svh
 +++ b/tb/picrite_anc_tb_body.svh
-@@ -155,6 +155,8 @@
+@@ -166,6 +166,8 @@
    localparam int SRC_VECTOR = 1;
    localparam int SRC_TONE = 2;
    localparam int SRC_RANDOM = 3;
@@ -58,7 +54,7 @@ index fdce745..6874cf7 100644
    localparam int VEC_MAX = 32768;
    localparam real PI = 3.14159265358979323846;
  
-@@ -316,6 +318,8 @@
+@@ -327,6 +329,8 @@
        next_in = {1'b1, tone_group(smp_edge + 1)};
      end else if (src_mode == SRC_RANDOM) begin
        next_in = {($urandom % 4) != 0, 16'($urandom), $urandom};
@@ -67,7 +63,7 @@ index fdce745..6874cf7 100644
      end else if (pulse_request) begin
        next_in = {1'b1, pulse_group};
        pulse_request = 0;
-@@ -486,6 +490,7 @@
+@@ -497,6 +501,7 @@
    end
  
    `include "picrite_anc_tb_ahb.svh"
@@ -75,7 +71,7 @@ index fdce745..6874cf7 100644
    `include "picrite_anc_tb_runs.svh"
  
    initial begin : dispatch
-@@ -500,6 +505,8 @@
+@@ -511,6 +516,8 @@
      else if (test_name == "power_cycle") run_power_cycle();
      else if (test_name == "mbist") run_mbist();
      else if (test_name == "long_gap") run_long_gap();
@@ -84,10 +80,8 @@ index fdce745..6874cf7 100644
      else fail($sformatf("unknown run %s", test_name));
      finish_run();
    end
-diff --git a/tb/picrite_anc_tb_clip.svh b/tb/picrite_anc_tb_clip.svh
-new file mode 100644
-index 0000000..bf01e56
---- /dev/null
+diff -ruN a/tb/picrite_anc_tb_clip.svh b/tb/picrite_anc_tb_clip.svh
+--- a/tb/picrite_anc_tb_clip.svh
 +++ b/tb/picrite_anc_tb_clip.svh
 @@ -0,0 +1,433 @@
 +  // output clip count
@@ -523,8 +517,7 @@ index 0000000..bf01e56
 +                     latest_error, earliest_served));
 +    pass_check = 0;
 +  endtask
-diff --git a/tb/picrite_anc_tb_runs.svh b/tb/picrite_anc_tb_runs.svh
-index 286d566..4da76f4 100644
+diff -ruN a/tb/picrite_anc_tb_runs.svh b/tb/picrite_anc_tb_runs.svh
 --- a/tb/picrite_anc_tb_runs.svh
 +++ b/tb/picrite_anc_tb_runs.svh
 @@ -239,6 +239,7 @@
@@ -535,7 +528,7 @@ index 286d566..4da76f4 100644
      wait (vec_done);
      src_mode = SRC_QUIET;
      $display("%s: %0d lines, %0d mismatches", name, vec_len, vec_mismatches);
-@@ -1194,7 +1195,7 @@
+@@ -1403,7 +1404,7 @@
        expect_error(1'b0, 12'h800 + 12'(200 * a) + 12'(a % 3 + 1), 32'h0, 3'd2, "unaligned");
      end
      for (int a = 0; a < 8; a++) begin
@@ -544,7 +537,7 @@ index 286d566..4da76f4 100644
        expect_error(1'b0, value[11:0], 32'h0, 3'd2, "hole");
        expect_error(1'b1, value[11:0], 32'hFFFF_FFFF, 3'd2, "hole");
      end
-@@ -1232,7 +1233,7 @@
+@@ -1441,7 +1442,7 @@
      op_write[3] = 0; op_addr[3] = ADDR_ID;          op_wdata[3] = 32'h0;         op_size[3] = 3'd2;
      ahb_run(4);
      if (op_resp[0] != RESP_OKAY || op_resp[1] != RESP_OKAY || op_resp[2] != RESP_OKAY || op_resp[3] != RESP_OKAY

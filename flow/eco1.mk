@@ -1,7 +1,7 @@
-# Functional ECO 1 on the routed picrite_anc of release 1.0.2: the output clip
-# counter. The release's RTL, flow and database stay as they are. The change
-# is a patch that we apply to a copy, and every stage below works on a copy
-# of the release's routed database.
+# Functional ECO 1 on the routed picrite_anc: the output clip counter. The
+# change is a patch that we apply to a copy of the RTL, and every layout
+# stage below works on a copy of the top's routed database. The layout
+# stages last ran at commit 1489285, on release 1.0.2's database.
 ECO := picrite_anc_eco1
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
@@ -246,11 +246,9 @@ eco-handoff: $(ECO_VIEW_FILES) $(ECO_BUILD)/7_5_final.gds
 	@$(PYTHON_EXE) scripts/handoff_manifest.py $(BUILD)/handoff_$(ECO) $(ECO_HANDOFF_FILES) \
 	  $(foreach file,$(HANDOFF_SDCS) $(HANDOFF_UPFS),--source $(file)) --rules $(RCX_RULES)
 
-handoff: eco-handoff
-
-# The ECO's sign-off, run by make signoff once the release's top is signed
-# off (its layout stages run inside make handoff): the command beside the own
-# checks and the clock report, then the summed IR
+# The ECO's sign-off: the command beside the own checks and the clock
+# report, then the summed IR. Neither make signoff nor make handoff runs it,
+# since the ECO's route stage has not closed (runs/eco1.rst).
 .PHONY: eco-signoff
 eco-signoff: $(ECO_VIEW_FILES) $(ECO_BUILD)/7_5_final.gds
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -45,18 +45,26 @@ module anc_ahb_slave #(
 
   assign bridge_start = busy & first;
 
+  // Request data for the crossing, with no reset. The clk_smp side may still
+  // start an access from them for two of its edges after our reset has
+  // dropped the request, so they change only when a new transfer is taken.
   always_ff @(posedge clk) begin
-    // HREADYOUT is low in reset so that a transfer started while the release
-    // is still in the synchronizer waits and is served, rather than ignored
+    if (rst_n && ahb_hreadyout && accept && !bad && !is_id && !smp_in_reset) begin
+      bridge_address <= ahb_haddr[11:2];
+      bridge_write <= ahb_hwrite;
+    end
+    if (rst_n && !ahb_hreadyout && busy && first && bridge_write) begin
+      bridge_wdata <= ahb_hwdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ahb_hreadyout <= 1'b0;
+      ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
       busy <= 1'b0;
       first <= 1'b0;
-      bridge_address <= '0;
-      bridge_write <= 1'b0;
-      bridge_wdata <= '0;
     end else begin
       first <= 1'b0;
 
@@ -75,16 +83,11 @@ module anc_ahb_slave #(
             ahb_hreadyout <= 1'b0;
             busy <= 1'b1;
             first <= 1'b1;
-            bridge_address <= ahb_haddr[11:2];
-            bridge_write <= ahb_hwrite;
           end
         end
 
       // Waiting on the crossing
       end else if (busy) begin
-        if (first && bridge_write) begin
-          bridge_wdata <= ahb_hwdata;
-        end
         if (bridge_done) begin
           busy <= 1'b0;
           if (bridge_error) begin

@@ -82,16 +82,38 @@ module anc_bridge_smp (
     end
   end
 
+`ifndef SYNTHESIS
+  // The request data are bounded to one clk_smp period by a maximum delay and
+  // are captured only after the synchronized request rises. They must
+  // therefore hold still at every edge at which an access may still start.
+  logic [42:0] request_data_last;
+
+  always_ff @(posedge clk) begin
+    request_data_last <= {address, write, wdata};
+    if (rst_n && request_level && !request_seen) begin
+      assert ({address, write, wdata} == request_data_last)
+        else $error("request data changed while an access may start: %h to %h",
+                    request_data_last, {address, write, wdata});
+    end
+  end
+`endif
+
   // Return data held while acknowledge is high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      error <= 1'b0;
-      read_data <= '0;
     end else if (!request_level || !hclk_running) begin
       acknowledge <= 1'b0;
     end else if (access_done && serving) begin
       acknowledge <= 1'b1;
+    end
+  end
+
+  // No reset on the return data. The hclk side can still complete from an
+  // acknowledge that it saw before our reset reached it, so clearing them
+  // here would hand it a value that no register held.
+  always_ff @(posedge clk) begin
+    if (rst_n && request_level && hclk_running && access_done && serving) begin
       error <= access_error;
       read_data <= access_rdata;
     end

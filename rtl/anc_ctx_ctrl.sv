@@ -94,6 +94,7 @@ module anc_ctx_ctrl #(
   logic [5:0]  slot;
   logic [3:0]  notch;
   logic        last_slot;
+  logic        save_end;
   logic        sequence_hold;
   logic        good_low_seen;
   logic [29:0] cycle;
@@ -129,6 +130,12 @@ module anc_ctx_ctrl #(
   );
 
   assign last_slot = slot == 6'(SLOTS - 1);
+
+  // Both events come from the sequence's last cycle, so that STATUS shows
+  // them from the edge at which STATE changes
+  assign save_end = stage == SAVING && last_slot && notch == 4'd15;
+  assign save_done = save_end;
+  assign sequence_done = save_end || stage == OPEN;
   assign notch_tile = 8'b1 << notch[3:1];
   assign save_context = active_context;
   assign sram_busy = state == SAVE || state == RESTORE;
@@ -149,7 +156,7 @@ module anc_ctx_ctrl #(
     logic isolate;
     logic open_clamps;
 
-    assign isolate = stage == SAVING && last_slot && notch == 4'd15;
+    assign isolate = save_end;
     assign open_clamps = stage == OPEN;
 
     for (genvar row = 1; row < ISOLATION_ROWS; row++) begin : row_copy
@@ -194,11 +201,7 @@ module anc_ctx_ctrl #(
       tile_rst_n <= 1'b0;
       tile_clock_enable <= 1'b0;
       sequence_hold <= 1'b1;
-      sequence_done <= 1'b0;
-      save_done <= 1'b0;
     end else begin
-      sequence_done <= 1'b0;
-      save_done <= 1'b0;
       case (stage)
         IDLE: begin
           count <= '0;
@@ -235,8 +238,6 @@ module anc_ctx_ctrl #(
               tile_rst_n <= 1'b0;
               tile_clock_enable <= 1'b0;
               pwr_on <= 1'b0;
-              sequence_done <= 1'b1;
-              save_done <= 1'b1;
             end
           end
         end
@@ -304,7 +305,6 @@ module anc_ctx_ctrl #(
           iso_en[0] <= 1'b0;
           state <= ON;
           stage <= IDLE;
-          sequence_done <= 1'b1;
         end
 
         default: begin
@@ -467,7 +467,11 @@ module anc_ctx_ctrl #(
       end
       tile_hold <= hold_request | sequence_hold | sync_fire | (sync_count != 5'd0);
 
-      if (state != ON || broadcast_issue) begin
+      // A CTRL write while the tiles are out of reset is broadcast in the
+      // next free bus cycle, also in the middle of a sequence. One written
+      // while they are in reset reaches them with the power-up's own
+      // broadcast.
+      if (!tile_rst_n || broadcast_issue) begin
         broadcast_pending <= 1'b0;
       end else if (ctrl_write) begin
         broadcast_pending <= 1'b1;

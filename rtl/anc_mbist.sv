@@ -71,18 +71,17 @@ module anc_mbist (
 
   // Compare pipeline
   assign drained = busy & ~running & ~(|check);
+  assign done = drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check <= '0;
       expected <= '0;
       busy <= 1'b0;
-      done <= 1'b0;
       fail <= 1'b0;
     end else begin
       check <= {check[1:0], running & ~request_write};
       expected <= {expected[1:0], value};
-      done <= drained;
       if (start) begin
         busy <= 1'b1;
       end else if (drained) begin

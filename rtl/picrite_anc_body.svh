@@ -9,11 +9,17 @@
     .rst_out_n(smp_rst_n)
   );
 
-  anc_rst_sync u_ahb_rst_sync (
-    .clk(hclk),
-    .rst_in_n(hresetn),
-    .rst_out_n(ahb_rst_n)
-  );
+  // AHB-Lite releases HRESETn on an hclk edge, so it resets the hclk side
+  // directly. A synchronizer here would ignore the first transfer after the
+  // release.
+  assign ahb_rst_n = hresetn;
+
+  // hclk reset state for the clk_smp side's synchronizer
+  logic ahb_running;
+
+  always_ff @(posedge hclk) begin
+    ahb_running <= hresetn;
+  end
 
   // AHB side
   logic        bridge_start;
@@ -101,7 +107,7 @@
     .address(bridge_address),
     .write(bridge_write),
     .wdata(bridge_wdata),
-    .hclk_rst_n(ahb_rst_n),
+    .hclk_rst_n(ahb_running),
     .acknowledge(acknowledge),
     .error(acknowledge_error),
     .read_data(acknowledge_data),

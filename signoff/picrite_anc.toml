@@ -35,18 +35,20 @@ name = ["pwr_nb_on"]
 modes = ["func", "tiles_off"]
 output_ns = [0.0, 0.5]
 
-# Resets, asserted asynchronously and released through anc_rst_sync
+# rst_smp_n, asserted asynchronously and released through anc_rst_sync.
+# hresetn is released on an hclk edge, as AHB-Lite requires, and is an
+# ordinary hclk input.
 [[crossing]]
 scheme = "reset"
-from = ["rst_smp_n", "hresetn"]
+from = ["rst_smp_n"]
 modes = ["func", "tiles_off"]
-reason = "outside pins; each reset is released through the two flops of its own domain"
+reason = "outside pin, released through the two flops of its own domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_smp_n", "hresetn"]
+from = ["rst_smp_n"]
 modes = ["shift"]
-reason = "scan shift runs with both resets released; the reset synchronizers are no scan flops and hold their state"
+reason = "scan shift runs with the reset released; the reset synchronizer is no scan flop and holds its state"
 
 # Scan data outside shift
 [[crossing]]
@@ -76,18 +78,18 @@ reason = "handshake acknowledge from clk_smp, synchronized in hclk"
 [[crossing]]
 scheme = "qualified"
 from = ["bridge_address", "bridge_write", "bridge_wdata"]
-reason = "address, write flag and data are held while the request is high, and clk_smp captures them after the synchronized request rises"
+reason = "address, write flag and data have no reset and change only when a transfer is taken, so they hold while the request is high and under either reset, and clk_smp captures them after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["acknowledge_data", "acknowledge_error"]
-reason = "read data and error are held while the acknowledge is high, and hclk captures them after the synchronized acknowledge rises"
+reason = "read data and error have no reset and change only when an access ends, so they hold while the acknowledge is high and under either reset, and hclk captures them after the synchronized acknowledge rises"
 
 # Reset states passed between the domains, and the interrupt level
 [[crossing]]
 scheme = "synchroniser"
-from = ["ahb_rst_n"]
-reason = "hclk reset state, passed to clk_smp through two flops in assertion and release"
+from = ["ahb_running"]
+reason = "hclk reset state, an hclk register, passed to clk_smp through two flops in assertion and release"
 
 [[crossing]]
 scheme = "synchroniser"

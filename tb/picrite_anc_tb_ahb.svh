@@ -224,8 +224,8 @@
       end else if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)) begin
         fail("ahb_hreadyout or ahb_hresp unknown after hresetn");
       end else begin
-        // The slave may stall for the cycles its own reset synchronizer
-        // needs after hresetn, which is how it serves a first-cycle access.
+        // The first cycles after hresetn are left to the resets run, which
+        // judges HREADYOUT there edge by edge.
         if (!mon_data && ahb_hresp)
           fail("ERROR outside a data phase");
         if (!mon_data && !ahb_hreadyout && mon_since_reset > 4)
@@ -235,7 +235,7 @@
         if (mon_data && !mon_error_first && ahb_hreadyout && ahb_hresp)
           fail("ERROR response without its first cycle");
         mon_error_first = mon_data && ahb_hresp && !ahb_hreadyout;
-        if (ahb_hreadyout) mon_data = ahb_hsel && ahb_htrans[1];
+        if (ahb_hready) mon_data = ahb_hsel && ahb_htrans[1];
       end
     end
   end
@@ -320,9 +320,10 @@
         #(0.01 * ($urandom % 90));
         rst_smp_n = 1'b1;
       end
+      // hresetn is released just after an hclk edge, as AHB-Lite requires
       begin
-        repeat (hclk_low) @(negedge hclk);
-        #(0.01 * ($urandom % 200));
+        repeat (hclk_low) @(posedge hclk);
+        #(0.05 + 0.01 * ($urandom % 50));
         hresetn = 1'b1;
       end
     join

@@ -25,7 +25,10 @@
   logic [35:0] scan_in = '0;
   logic [35:0] scan_out;
 
-  assign ahb_hready = ahb_hreadyout;
+  // Another slave's data phase, so that HREADY does not follow this slave
+  bit hready_other = 0;
+
+  assign ahb_hready = hready_other ? 1'b1 : ahb_hreadyout;
 
   `ANC_BENCH_DUT dut (
     .clk_smp       (clk_smp),
@@ -65,6 +68,7 @@
   real smp_period = 1.0;
   real hclk_period = 2.5;
   real hclk_start = 0.37;
+  real hclk_pause = 0.0;
   int  smp_edge = 0;
   int  hclk_edge = 0;
 
@@ -87,6 +91,13 @@
     forever begin
       #(hclk_period / 2.0);
       hclk = ~hclk;
+
+      // A pause set by a run lengthens the low phase just begun, which moves
+      // hclk against clk_smp by that amount from then on.
+      if (!hclk && hclk_pause > 0.0) begin
+        #(hclk_pause);
+        hclk_pause = 0.0;
+      end
     end
   end
 

@@ -838,6 +838,173 @@
                      {word1[63:36], 4'h0}));
   endtask
 
+  // Edges after which pwr_nb_on last fell and irq last rose. A reader waits
+  // two falling edges of clk_smp after the change before it takes them,
+  // because this block samples at the same falling edge as the waiting run.
+  int   nb_off_edge = -1;
+  int   irq_rise_edge = -1;
+  logic nb_on_before = 1'b0;
+  logic irq_before = 1'b0;
+
+  always @(negedge clk_smp) begin
+    if (nb_on_before === 1'b1 && pwr_nb_on === 1'b0) nb_off_edge = smp_edge;
+    if (irq_before === 1'b0 && irq === 1'b1) irq_rise_edge = smp_edge;
+    nb_on_before = pwr_nb_on;
+    irq_before = irq;
+  end
+
+  // The next transfer's address phase is taken `offset` ns after clk_smp
+  // edge `anchor`. A pause of hclk places it, so every access from there on
+  // keeps the same timing against clk_smp.
+  task automatic align_transfer(input int anchor, input real offset, input string what);
+    real anchor_time;
+    if (smp_edge >= anchor) fail($sformatf("%s: edge %0d already passed", what, anchor));
+    while (smp_edge < anchor) @(negedge clk_smp);
+    anchor_time = $realtime - smp_period / 2.0;
+    @(posedge hclk);
+    hclk_pause = anchor_time + offset - $realtime - hclk_period;
+    if (hclk_pause < 0.0) begin
+      fail($sformatf("%s: offset %0.2f ns after edge %0d too short", what, offset, anchor));
+      hclk_pause = 0.0;
+    end
+  endtask
+
+  // STATUS polled back to back across one change of state. Every read must
+  // show the old state with its old events or the new state with its new
+  // ones, under `mask`. The first read of each sweep point is counted as
+  // early or late. A sweep that moves it by one clk_smp edge per point and
+  // has both has read at the first edge after the change.
+  localparam int CHANGE_OFF = 0;
+  localparam int CHANGE_ON = 1;
+  localparam int CHANGE_MBIST = 2;
+  localparam int SWEEP_POINTS = 20;
+  localparam int SWEEP_LEAD = 20;
+
+  int poll_early [0:2] = '{0, 0, 0};
+  int poll_late [0:2] = '{0, 0, 0};
+  int poll_wrong [0:2] = '{0, 0, 0};
+
+  function automatic real sweep_offset(input int point);
+    return 5.62 + point;
+  endfunction
+
+  task automatic poll_change(input int change, input logic [31:0] earlier, input logic [31:0] later,
+                             input logic [31:0] mask, input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 16; i++) begin
+      reg_read(ADDR_STATUS, status);
+      if ((status & mask) == (earlier & mask)) begin
+        if (i == 0) poll_early[change] += 1;
+      end else begin
+        if (i == 0) poll_late[change] += 1;
+        if ((status & mask) != (later & mask)) begin
+          poll_wrong[change] += 1;
+          if (poll_wrong[change] <= 3)
+            fail($sformatf("%s: read %0d of the poll gave STATUS %h, expected %h before the change or %h after it (bits %h)",
+                           what, i, status, earlier, later, mask));
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS still %h after 16 reads", what, status));
+  endtask
+
+  task automatic sweep_verdict(input int change, input string what);
+    $display("%s: first read before the change at %0d points, after it at %0d, %0d wrong reads", what,
+             poll_early[change], poll_late[change], poll_wrong[change]);
+    if (poll_wrong[change] > 3)
+      fail($sformatf("%s: %0d wrong reads over %0d sweep points", what, poll_wrong[change], SWEEP_POINTS));
+    if (poll_early[change] == 0 || poll_late[change] == 0)
+      fail($sformatf("%s: the first reads of the sweep did not fall on both sides of the change", what));
+  endtask
+
+  // Power-down into context 1 with context 0 valid, then power-up with it.
+  // A read that shows OFF must show SEQ_DONE and CTX_VALID 0011, and one
+  // that shows ON must show SEQ_DONE. The first pass only measures the save,
+  // from the aligned POWER_DOWN to the edge at which pwr_nb_on falls and
+  // STATE turns OFF.
+  task automatic status_change_sweep();
+    logic [31:0] status;
+    int          command_edge;
+    int          save_edges;
+    int          edges;
+    string       what;
+
+    reg_write(ADDR_CTRL, 32'h0000_0010);
+    sram_write(96, 64'h0);
+    save_edges = -1;
+    for (int point = -1; point < SWEEP_POINTS; point++) begin
+      sram_write(32, 64'h0);
+      reg_read(ADDR_STATUS, status);
+      if ((status & ~32'h100) != 32'h0001_0010)
+        fail($sformatf("STATUS %h before the power-down of sweep point %0d, expected ON with CTX_VALID 0001", status,
+                       point));
+
+      // power-down
+      what = $sformatf("power-down, sweep point %0d, first read %0.2f ns after edge OFF-%0d", point,
+                       sweep_offset(point), SWEEP_LEAD);
+      command_edge = smp_edge + 3;
+      align_transfer(command_edge, sweep_offset(0), what);
+      reg_write(ADDR_CMD, CMD_POWER_DOWN);
+      reg_write(ADDR_STATUS, 32'h100);
+      if (point < 0) begin
+        wait (pwr_nb_on === 1'b0);
+        repeat (2) @(negedge clk_smp);
+        save_edges = nb_off_edge - command_edge;
+        $display("power-down: pwr_nb_on falls after edge %0d from the aligned command", save_edges);
+        reg_read(ADDR_STATUS, status);
+        if ((status | 32'h10) != 32'h0003_0112)
+          fail($sformatf("power-down: STATUS %h after OFF, expected 00030112 (PWR_GOOD either)", status));
+      end else begin
+        align_transfer(command_edge + save_edges - SWEEP_LEAD, sweep_offset(point), what);
+        poll_change(CHANGE_OFF, 32'h0001_0011, 32'h0003_0112, 32'hFFFF_FFEF, what);
+        wait (pwr_nb_on === 1'b0);
+        repeat (2) @(negedge clk_smp);
+        edges = nb_off_edge - command_edge;
+        if (edges != save_edges)
+          fail($sformatf("%s: pwr_nb_on fell after edge %0d from the command, %0d in the first pass", what,
+                         edges, save_edges));
+      end
+      reg_write(ADDR_STATUS, 32'h100);
+
+      // power-up with the context just saved
+      what = $sformatf("power-up, sweep point %0d, first read %0.2f ns after edge g+%0d", point,
+                       sweep_offset(point), OPEN_AFTER_RESTORE - SWEEP_LEAD);
+      good_edge = -1;
+      reg_write(ADDR_CMD, CMD_POWER_UP);
+      wait (good_edge >= 0);
+      if (point >= 0) begin
+        align_transfer(good_edge + OPEN_AFTER_RESTORE - SWEEP_LEAD, sweep_offset(point), what);
+        poll_change(CHANGE_ON, 32'h0003_0014, 32'h0003_0110, 32'hFFFF_FFFF, what);
+      end
+      wait_state(STATE_ON, 800, what);
+    end
+    sweep_verdict(CHANGE_OFF, "power-down sweep");
+    sweep_verdict(CHANGE_ON, "power-up sweep");
+  endtask
+
+  // CTRL.LO_DELAY written during the restore, after the power-up's own
+  // broadcast at edge g+34, must still reach every tile by ON.
+  task automatic lo_delay_in_restore();
+    logic [31:0] status;
+    reg_write(ADDR_CTRL, 32'h0000_0110);
+    check_lo_delay(2'd1, "LO_DELAY before the power cycle");
+    power_down(1);
+    good_edge = -1;
+    reg_write(ADDR_CMD, CMD_POWER_UP);
+    wait (good_edge >= 0);
+    while (smp_edge < good_edge + 55) wait_cycles(1);
+    reg_write(ADDR_CTRL, 32'h0000_0310);
+    $display("CTRL write of LO_DELAY 3 between edges g+%0d and g+%0d", op_start_edge[0] - good_edge,
+             op_end_edge[0] - good_edge);
+    reg_read(ADDR_STATUS, status);
+    if (status[2:0] != STATE_RESTORE)
+      fail($sformatf("CTRL write meant for the restore: STATE %0d right after it", status[2:0]));
+    wait_state(STATE_ON, 800, "power-up with LO_DELAY written during the restore");
+    reg_check(ADDR_CTRL, 32'h0000_0310, "CTRL written during the restore");
+    check_lo_delay(2'd3, "LO_DELAY written during the restore");
+  endtask
+
   task automatic run_power_cycle();
     real         out_power;
     real         in_power;
@@ -853,7 +1020,7 @@
     int          correction;
     int          steps;
     int          mismatches;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 80000.0;
     start_up();
     power_up(0);
     notch_c = notches - 1;
@@ -1064,6 +1231,10 @@
     pass_check = 1;
     wait_cycles(100);
     pass_check = 0;
+
+    // STATUS events against the state changes, then LO_DELAY during a restore
+    status_change_sweep();
+    lo_delay_in_restore();
   endtask
 
   // MBIST
@@ -1102,9 +1273,44 @@
     wait_irq(1'b0, 20, "MBIST_DONE cleared");
   endtask
 
+  // A read that shows MBIST_BUSY low after a start must show MBIST_DONE. The
+  // first pass only measures the run, from the aligned MBIST_START to the
+  // rise of irq. IRQ_LAG is roughly how many clk_smp edges irq trails the end
+  // of the run through its register and synchronizer, so that the sweep is
+  // centred on the end. The rise itself moves by an edge with the hclk phase
+  // and is only taken once.
+  localparam int IRQ_LAG = 6;
+
+  task automatic mbist_done_sweep();
+    int    command_edge;
+    int    run_edges;
+    string what;
+    run_edges = -1;
+    for (int point = -1; point < SWEEP_POINTS; point++) begin
+      what = $sformatf("MBIST end, sweep point %0d, first read %0.2f ns after edge irq-%0d", point,
+                       sweep_offset(point), SWEEP_LEAD + IRQ_LAG);
+      command_edge = smp_edge + 3;
+      align_transfer(command_edge, sweep_offset(0), what);
+      reg_write(ADDR_CMD, CMD_MBIST_START);
+      if (point >= 0) begin
+        align_transfer(command_edge + run_edges - IRQ_LAG - SWEEP_LEAD, sweep_offset(point), what);
+        poll_change(CHANGE_MBIST, 32'h0000_0018, 32'h0000_0210, 32'hFFFF_FFFF, what);
+      end
+      wait (irq === 1'b1);
+      if (point < 0) begin
+        repeat (2) @(negedge clk_smp);
+        run_edges = irq_rise_edge - command_edge;
+        $display("MBIST: irq rises after edge %0d from the aligned command", run_edges);
+      end
+      reg_write(ADDR_STATUS, 32'h200);
+      wait_irq(1'b0, 20, "MBIST_DONE cleared in the sweep");
+    end
+    sweep_verdict(CHANGE_MBIST, "MBIST sweep");
+  endtask
+
   task automatic run_mbist();
     logic [63:0] word;
-    watchdog_ns = 25000.0;
+    watchdog_ns = 90000.0;
     src_mode = SRC_RANDOM;
     pass_check = 1;
     start_up();
@@ -1128,6 +1334,9 @@
       reg_check(tile_reg(4, 8 * n + R_FREQ), 32'h0, "FREQ after power-up with the context cleared by MBIST");
     reg_write(tile_reg(4, R_FREQ), 32'h1357_9BDF);
     mbist_run(STATE_ON);
+
+    // MBIST_DONE against the fall of MBIST_BUSY
+    mbist_done_sweep();
   endtask
 
   // registers and error responses
@@ -1567,6 +1776,221 @@
     reg_write(ADDR_STATUS, 32'h100);
   endtask
 
+  // rst_smp_n cut into one access, falling a swept time after its address
+  // phase. The answer may be ERROR, or, once it has crossed, the access's own.
+  localparam int CUT_STATUS = 0;
+  localparam int CUT_COMMAND = 1;
+  localparam int CUT_SRAM_READ = 2;
+  localparam int CUT_MBIST_WRITE = 3;
+  localparam int CUT_WORD = 249;
+  localparam logic [31:0] CUT_PATTERN = 32'hC3A5_5A3C;
+
+  int cut_right [0:3];
+  int cut_error [0:3];
+  int cut_wrong [0:3];
+
+  function automatic string cut_name(input int kind);
+    if (kind == CUT_STATUS) return "a STATUS read with the tiles on";
+    if (kind == CUT_COMMAND) return "a POWER_DOWN write while OFF";
+    if (kind == CUT_SRAM_READ) return "an SRAM read";
+    return "a low-half SRAM write during MBIST";
+  endfunction
+
+  function automatic bit write_kind(input int kind);
+    return kind == CUT_COMMAND || kind == CUT_MBIST_WRITE;
+  endfunction
+
+  task automatic smp_reset_cut(input int kind, input real fall);
+    logic [31:0] expected;
+    logic [31:0] wdata;
+    logic [31:0] data;
+    logic [11:0] addr;
+    bit          write;
+    int          resp;
+    int          waits;
+    int          done_before;
+    string       allowed;
+
+    expected = 32'h0;
+    wdata = 32'h0;
+    write = write_kind(kind);
+    if (kind == CUT_STATUS) begin
+      power_up(1);
+      expected = 32'h0000_0110;
+      reg_check(ADDR_STATUS, expected, "STATUS before the cut read");
+      addr = ADDR_STATUS;
+    end else if (kind == CUT_COMMAND) begin
+      addr = ADDR_CMD;
+      wdata = CMD_POWER_DOWN;
+    end else if (kind == CUT_SRAM_READ) begin
+      addr = sram_half(CUT_WORD, 0);
+      expected = CUT_PATTERN;
+    end else begin
+      reg_write(ADDR_CMD, CMD_MBIST_START);
+      addr = sram_half(140, 0);
+      wdata = 32'h1357_2468;
+    end
+
+    // the transfer's address phase is taken one hclk period after this edge
+    done_before = smp_pulse_done;
+    @(posedge hclk);
+    smp_pulse_delay = hclk_period + fall;
+    smp_pulse_go = 1;
+    ahb_transfer(write, addr, wdata, 3'd2, data, resp, waits);
+    if (resp == RESP_ERROR) cut_error[kind] += 1;
+    else if (resp == RESP_OKAY && !write && data === expected) cut_right[kind] += 1;
+    else begin
+      cut_wrong[kind] += 1;
+      allowed = "ERROR";
+      if (!write) allowed = $sformatf("ERROR or OKAY with %h", expected);
+      if (cut_wrong[kind] <= 2)
+        fail($sformatf("rst_smp_n %0.2f ns after the address phase of %s: %s with %h, expected %s", fall,
+                       cut_name(kind), resp_name(resp), data, allowed));
+    end
+
+    wait (smp_pulse_done != done_before);
+    wait_smp_side($sformatf("rst_smp_n across %s", cut_name(kind)));
+  endtask
+
+  // An SRAM read answers later than a register read, so its sweep starts later.
+  task automatic smp_reset_cut_sweep(input int kind);
+    real first;
+    first = kind == CUT_SRAM_READ ? 4.5 : 0.0;
+    cut_right[kind] = 0;
+    cut_error[kind] = 0;
+    cut_wrong[kind] = 0;
+    for (int i = 0; i < 54; i++) smp_reset_cut(kind, first + 0.3 * i);
+    $display("rst_smp_n %0.1f to %0.1f ns across %s: %0d answered, %0d ERROR, %0d wrong of 54", first,
+             first + 15.9, cut_name(kind), cut_right[kind], cut_error[kind], cut_wrong[kind]);
+    if (cut_wrong[kind] > 2)
+      fail($sformatf("rst_smp_n across %s: %0d of 54 fall times gave a wrong answer", cut_name(kind),
+                     cut_wrong[kind]));
+    if (!write_kind(kind) && (cut_right[kind] == 0 || cut_error[kind] == 0))
+      fail($sformatf("rst_smp_n across %s: the sweep did not meet both an answered and a cut read",
+                     cut_name(kind)));
+  endtask
+
+  // hresetn falls a swept time after the address phase of a CTRL write. The
+  // write lands whole or not at all, and the slave serves the next access.
+  task automatic hresetn_across_ctrl(input real fall, input int point, inout int landed, inout int dropped);
+    logic [31:0] value;
+    int          write_resp;
+    int          resp;
+    int          waits;
+    int          done_before;
+    string       what;
+    string       allowed;
+
+    reg_write(ADDR_CTRL, 32'h0000_0120);
+    done_before = ahb_pulse_done;
+    @(posedge hclk);
+    ahb_pulse_delay = hclk_period + fall;
+    ahb_pulse_go = 1;
+    ahb_transfer(1'b1, ADDR_CTRL, 32'h0000_0331, 3'd2, value, write_resp, waits);
+    wait (ahb_pulse_done != done_before);
+    ahb_transfer(1'b0, ADDR_CTRL, 32'h0, 3'd2, value, resp, waits);
+
+    what = $sformatf("hresetn %0.2f ns after the address phase of a CTRL write of 00000331 (point %0d)", fall, point);
+    if (write_resp != RESP_OKAY && write_resp != RESP_ABORT)
+      fail($sformatf("%s: write %s", what, resp_name(write_resp)));
+    if (resp != RESP_OKAY) fail($sformatf("%s: next CTRL read %s", what, resp_name(resp)));
+    else if (value === 32'h0000_0331) landed += 1;
+    else if (value === 32'h0000_0120 && write_resp == RESP_ABORT) dropped += 1;
+    else begin
+      allowed = "00000331";
+      if (write_resp == RESP_ABORT) allowed = "00000331 or the old 00000120";
+      fail($sformatf("%s: write %s, CTRL then reads %h, expected %s", what, resp_name(write_resp), value, allowed));
+    end
+  endtask
+
+  // hresetn while another slave holds the data phase, then transfers from
+  // the first cycle after the release. HREADYOUT must stay high in reset.
+  task automatic ready_through_hresetn(input bit idle_first);
+    string what;
+    string ending;
+    int    low_edges;
+    int    first_low;
+    int    waits;
+    bit    taken;
+
+    what = idle_first ? "IDLE transfers in the first two cycles, then a read" : "read in the first cycle";
+    reg_write(ADDR_CTRL, 32'h0000_0321);
+
+    // reset over 17 hclk edges, released just after the last
+    @(negedge hclk);
+    hready_other = 1;
+    hresetn = 1'b0;
+    low_edges = 0;
+    first_low = -1;
+    for (int i = 1; i <= 17; i++) begin
+      #(hclk_period / 2.0 - SAMPLE_LEAD);
+      if (ahb_hreadyout !== 1'b1) begin
+        low_edges += 1;
+        if (first_low < 0) first_low = i;
+      end
+      if (i < 17) @(negedge hclk);
+    end
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    if (low_edges > 0)
+      fail($sformatf("hresetn, %s: ahb_hreadyout not high at %0d of the 17 hclk edges in reset, from edge %0d on",
+                     what, low_edges, first_low));
+
+    // IDLE transfers that select the slave take no wait state
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDR_CTRL;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    if (idle_first) begin
+      ahb_htrans = 2'b00;
+      @(negedge hclk);
+      hready_other = 0;
+      for (int i = 1; i <= 2; i++) begin
+        if (i == 2) begin
+          @(negedge hclk);
+          ahb_htrans = 2'b10;
+        end
+        #(hclk_period / 2.0 - SAMPLE_LEAD);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("hresetn, %s: IDLE in cycle %0d after release: HREADYOUT %b, HRESP %b, expected zero-wait OKAY",
+                         what, i, ahb_hreadyout, ahb_hresp));
+      end
+    end else begin
+      ahb_htrans = 2'b10;
+      #(hclk_period / 2.0 - SAMPLE_LEAD);
+    end
+
+    // NONSEQ read of CTRL, held until HREADY takes it
+    taken = ahb_hready === 1'b1;
+    for (int i = 0; i < 64 && !taken; i++) begin
+      @(negedge hclk);
+      #(hclk_period / 2.0 - SAMPLE_LEAD);
+      taken = ahb_hready === 1'b1;
+    end
+    @(negedge hclk);
+    hready_other = 0;
+    bus_idle();
+    if (!taken) begin
+      fail($sformatf("hresetn, %s: read of CTRL never taken", what));
+      return;
+    end
+    for (waits = 0; waits <= 64; waits++) begin
+      #(hclk_period / 2.0 - SAMPLE_LEAD);
+      if (ahb_hreadyout === 1'b1) break;
+      @(negedge hclk);
+    end
+    ending = "OKAY";
+    if (ahb_hreadyout !== 1'b1) ending = "not";
+    else if (ahb_hresp !== 1'b0) ending = "ERROR";
+    if (ending != "OKAY" || ahb_hrdata !== 32'h0000_0321)
+      fail($sformatf("hresetn, %s: read of CTRL ended %s with %h after %0d wait states, expected OKAY with 00000321",
+                     what, ending, ahb_hrdata, waits));
+    @(negedge hclk);
+    reg_check(ADDR_CTRL, 32'h0000_0321, "CTRL after the reads across hresetn");
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     logic [31:0] value;
@@ -1577,7 +2001,10 @@
     int          done_before;
     int          phases;
     int          mismatches;
-    watchdog_ns = 40000.0;
+    int          landed;
+    int          dropped;
+    real         sweep_start;
+    watchdog_ns = 120000.0;
     ahb_wait_limit = 100;
     src_mode = SRC_RANDOM;
     pass_check = 1;
@@ -1671,6 +2098,26 @@
     // both resets together
     both_resets(1'b1);
     both_resets(1'b0);
+
+    // rst_smp_n across an access whose answer may already have crossed
+    sram_write(CUT_WORD, {32'h0F1E_2D3C, CUT_PATTERN});
+    for (int kind = 0; kind < 4; kind++) smp_reset_cut_sweep(kind);
+
+    // hresetn across a CTRL write, 25 fall times four times over while hclk drifts
+    landed = 0;
+    dropped = 0;
+    sweep_start = $realtime;
+    for (int round = 0; round < 4; round++)
+      for (int j = 0; j < 25; j++)
+        hresetn_across_ctrl(hclk_period * (0.6 + 0.075 * j), 25 * round + j, landed, dropped);
+    $display("hresetn across a CTRL write, %0.0f to %0.0f ns: landed %0d, dropped %0d of 100", sweep_start,
+             $realtime, landed, dropped);
+    if (landed == 0 || dropped == 0)
+      fail("hresetn sweep across a CTRL write did not meet both a landed and a dropped write");
+
+    // HREADYOUT through hresetn
+    ready_through_hresetn(1'b0);
+    ready_through_hresetn(1'b1);
 
     // Test mode opens every clamp and runs every tile clock while the
     // controller holds the tiles in reset, so the output must still equal the
