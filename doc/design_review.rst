@@ -322,3 +322,73 @@ the requirements, the plan's ECO section and the released RTL.
      - ``make eco-report`` (arrival and slew at every sink of each touched
        clock net before and after, existing sinks within 2 ps) and
        sign-off timing at SS and FF
+
+Top repairs
+-----------
+
+The rows below are faults of the top's RTL in releases 1.0.2 and 1.1.1,
+each shown by a directed case after those releases, and the change that
+mends it. T3 changes the plan's reset scheme, and the plan's sections on
+resets and on the crossing describe the scheme as it is now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A ``STATUS`` read whose answer has crossed, cut by ``rst_smp_n``
+       7.9 to 11.7 ns after its address phase, answers OKAY with 0. The
+       ``clk_smp`` reset cleared the returned data while the ``hclk`` side
+       still completed from the acknowledge that it had seen. A refused
+       ``CMD`` write answered OKAY in the same window.
+     - high
+     - The returned data and error flag have no reset and load only when an
+       access ends.
+     - ``test=resets`` (``rst_smp_n`` swept across reads and refused
+       writes)
+   * - T2
+     - ``hresetn`` within one ``hclk`` period of a request cleared the held
+       address, write flag and data while the ``clk_smp`` side could still
+       start from them for two edges. In silicon the capture can mix old
+       and cleared bits, and a lost bit 11 leaves an access that no unit
+       answers, so the crossing stays busy until ``rst_smp_n``.
+     - high
+     - The request data have no reset and load only when the slave takes a
+       transfer. A simulation assertion in the ``clk_smp`` half fails when
+       they change at an edge at which an access may start.
+     - ``test=resets`` (``hresetn`` swept across writes)
+   * - T3
+     - ``ahb_hreadyout`` was low during the ``hclk`` reset, against
+       AHB-Lite, and the slave ignored an address phase in the first cycle
+       after the release, because its reset passed a two-flop synchronizer.
+     - high
+     - ``hresetn``, which AHB-Lite releases on an ``hclk`` edge, resets the
+       ``hclk`` side directly and is timed as an AHB input. A register
+       passes its state to the ``clk_smp`` side's synchronizer.
+       ``ahb_hreadyout`` resets high.
+     - ``test=resets`` (``ahb_hreadyout`` at each edge of the reset, a read
+       and an IDLE transfer in the first cycles after the release)
+   * - T4
+     - ``SEQ_DONE``, ``CTX_VALID`` and ``MBIST_DONE`` were set one
+       ``clk_smp`` edge after the state change that they report, so a
+       poll could read OFF without the saved context, ON without
+       ``SEQ_DONE``, or MBIST neither busy nor done.
+     - medium
+     - The events come from the last cycle of the sequence or of MBIST and
+       are set on the edge at which the state changes.
+     - ``test=power_cycle`` and ``test=mbist`` (``STATUS`` polled back to
+       back across each transition, over a sweep of start times)
+   * - T5
+     - A ``CTRL.LO_DELAY`` write during a restore, after the power-up's own
+       broadcast, never reached the tiles, because a pending broadcast was
+       dropped outside ON.
+     - medium
+     - A pending broadcast is kept while the tiles are out of reset and
+       goes out in the next free bus cycle.
+     - ``test=power_cycle`` (write during the restore, every tile's
+       ``LO_DELAY`` read after ON)

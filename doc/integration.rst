@@ -292,9 +292,9 @@ counting the latency in its own budget.
      - out
      - 400, 0
      - 2500, 0
-   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
-       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
-       ``ahb_hready``
+   * - ``hresetn``, ``ahb_hsel``, ``ahb_haddr[11:0]``,
+       ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
      - ``hclk``
      - in
      - 1100, 0
@@ -326,11 +326,6 @@ counting the latency in its own budget.
      - 2500, 0
    * - ``rst_smp_n``, ``pwr_nb_good``
      - ``clk_smp``
-     - in, asynchronous
-     - 1000 max delay, no hold
-     - 1000 max delay, no hold
-   * - ``hresetn``
-     - ``hclk``
      - in, asynchronous
      - 1000 max delay, no hold
      - 1000 max delay, no hold
@@ -533,11 +528,13 @@ The minimum lengths are derived in the Picrite-ANC plan, section "Clocks
 and resets". The bench's ``resets`` run and the four-state reset check
 hold ``rst_smp_n`` and ``hresetn`` low for these minimum lengths.
 
-The AHB slave drives ``ahb_hreadyout`` low while it is in reset, and for
-the two ``hclk`` edges that its reset synchronizer needs after ``hresetn``
-rises. A master that leaves reset at once therefore waits instead of
-having its first transfer ignored. Interconnect that expects HREADYOUT high
-during reset must take this into account.
+``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite requires of
+the reset controller, because it resets the ``hclk`` side with no
+synchronizer of its own. The slave drives ``ahb_hreadyout`` high throughout
+its reset and takes a transfer in the first cycle after the release.
+``rst_smp_n`` may be released at any time. It passes a synchronizer, and
+the ``hclk`` side answers ERROR to ``clk_smp`` registers until the release
+has reached it.
 
 Power sequencing with the regulator
 -----------------------------------
@@ -563,12 +560,14 @@ The sequences run on ``clk_smp`` as follows.
    * - Step
      - Length (``clk_smp`` cycles)
    * - Hold is asserted to every tile so that the last weight update lands.
+       The top's ``hold`` output rises after the edge that follows the one
+       at which ``STATE`` turns SAVE.
      - 8
    * - The 16 notch records are saved to the SRAM, one 40-cycle slot each.
      - 640
-   * - On one edge ``CTX_VALID`` is set, ``iso_en`` and tile ``rst_n`` are
-       asserted, the tile clocks stop and ``pwr_nb_on`` falls. ``STATE`` is
-       OFF and ``SEQ_DONE`` is set.
+   * - On one edge ``CTX_VALID`` and ``SEQ_DONE`` are set, ``iso_en`` and
+       tile ``rst_n`` are asserted, the tile clocks stop, ``pwr_nb_on``
+       falls and ``STATE`` turns OFF.
      - 648 after ``STATE`` turns SAVE
 
 The regulator may then take VDD_NB down, and must drive ``pwr_nb_good``
@@ -593,11 +592,12 @@ In the power-up below, g is the first ``clk_smp`` edge that samples
        reset is released.
      - 
    * - If ``CTX_VALID`` of the context is set, the 16 records are restored,
-       one 40-cycle slot each. Otherwise the notches stay as reset left
-       them.
+       one 40-cycle slot each. Otherwise the restore slots are skipped and
+       the notches stay as reset left them.
      - 
-   * - Hold and ``iso_en`` fall 17 cycles after the last slot, and the
-       clamps open.
+   * - Hold and ``iso_en`` fall 17 cycles after the last slot, the clamps
+       open, and ``STATE`` turns ON with ``SEQ_DONE`` set. Without a valid
+       context this happens after edge g+51.
      - after g+691
    * - The first output group corrected by a restored notch leaves.
      - g+695

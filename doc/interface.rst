@@ -35,7 +35,9 @@ Top ports
      - async
      - Reset of the sample domain, active low. Asserted asynchronously,
        released through a synchronizer. Minimum low time 32 ``clk_smp``
-       cycles.
+       cycles. The first ``clk_smp`` edge that acts normally is the third
+       after ``rst_smp_n`` rises, or the fourth when the rise meets an
+       edge.
    * - ``smp_in_valid``
      - in
      - clk_smp
@@ -54,15 +56,19 @@ Top ports
      - out
      - clk_smp
      - Four cleaned samples, defined in every cycle whether valid or not.
+       In an invalid group it is that group's input minus the estimate, as
+       in a valid one.
    * - ``hclk``
      - in
      - \-
      - AHB clock, 400 MHz, asynchronous to ``clk_smp``.
    * - ``hresetn``
      - in
-     - async
-     - AHB reset, active low. Asserted asynchronously, released through a
-       synchronizer. Minimum low time 16 ``hclk`` cycles.
+     - hclk
+     - AHB reset, active low. It may be asserted at any time and must be
+       released on an ``hclk`` edge, as AHB-Lite requires. The slave is out
+       of reset at the first edge that samples it high. Minimum low time
+       16 ``hclk`` cycles.
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
        ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hready``
@@ -134,8 +140,11 @@ the ``clk_smp`` domain is in reset.
      - RW
      - [0] ``HOLD`` freezes adaptation in every notch. [1] ``SYNC_ARM``,
        see below, reads 1 until the synchronization is done. [5:4] ``CTX``
-       selects the context used by power-down and power-up. [9:8]
-       ``LO_DELAY`` sets the LO delay to 6 + ``LO_DELAY`` cycles. Reset 0.
+       selects the context used by power-down and power-up. It is sampled
+       when ``POWER_DOWN`` or ``POWER_UP`` is accepted, and a later write
+       does not change the running sequence. [9:8] ``LO_DELAY`` sets the
+       LO delay to 6 + ``LO_DELAY`` cycles, and reaches the tiles as
+       described below. Reset 0.
    * - 0x008
      - ``CMD``
      - WO
@@ -144,12 +153,20 @@ the ``clk_smp`` domain is in reset.
    * - 0x00C
      - ``STATUS``
      - RO, W1C
-     - [2:0] ``STATE`` (0 ON, 1 SAVE, 2 OFF, 3 WAKE, 4 RESTORE).
-       [3] ``MBIST_BUSY``. [4] ``PWR_GOOD`` (synchronized). [8]
-       ``SEQ_DONE`` and [9] ``MBIST_DONE`` are events, set by hardware and
-       cleared by writing 1. [10] ``MBIST_FAIL`` is the result of the last
-       MBIST run. [19:16] ``CTX_VALID``, one bit per context, set in the
-       cycle that a save of that context ends, never earlier.
+     - [2:0] ``STATE`` (0 ON, 1 SAVE, 2 OFF, 3 WAKE, 4 RESTORE). A
+       power-up is WAKE from the accepted ``POWER_UP`` until the
+       ``LO_DELAY`` broadcast at edge ``g+34``, then RESTORE until ON. It
+       is WAKE throughout when the context is not valid. [3]
+       ``MBIST_BUSY``. [4] ``PWR_GOOD`` (synchronized). [8] ``SEQ_DONE``
+       and [9] ``MBIST_DONE`` are events, set by hardware and cleared by
+       writing 1. [10] ``MBIST_FAIL`` is the result of the last MBIST run.
+       [19:16] ``CTX_VALID``, one bit per context, set in the cycle that a
+       save of that context ends, never earlier. ``SEQ_DONE`` and
+       ``CTX_VALID`` change on the ``clk_smp`` edge at which ``STATE``
+       turns OFF or ON, and ``MBIST_DONE`` on the edge at which
+       ``MBIST_BUSY`` falls, so a read never shows the new state without
+       its event. A new save of a context whose bit is set leaves the bit
+       set throughout.
    * - 0x010
      - ``IRQ_EN``
      - RW
@@ -186,11 +203,17 @@ for the clear at edge ``c0+1``. With every weight at zero before the sync,
 the output from then on depends only on the input stream and the notch
 settings, which is how the testbench compares it with the model.
 
-A write to ``CTRL.LO_DELAY`` while the tiles are ON is also written to the
-LO delay register of all eight tiles in one broadcast bus cycle. The
-context controller writes the same value to every tile after each tile
-reset, before adaptation is released, so the setting survives a power
-cycle.
+A write to ``CTRL`` while the tiles are out of reset is also written to the
+LO delay register of all eight tiles in one broadcast bus cycle, the next
+one that the tile bus has free, also in the middle of a save or restore.
+The context controller writes the same value to every tile at edge
+``g+34`` of each power-up, after the tile reset and before adaptation is
+released, so the setting survives a power cycle. A write while the tiles
+are in reset reaches them with that broadcast, and one after it with its
+own broadcast, so every tile holds the value in ``CTRL`` by the time
+``STATE`` turns ON. Every ``CTRL`` write that is broadcast carries its
+``LO_DELAY`` field, changed or not, and so overwrites a LO delay written
+through the tile window.
 
 Output clip count
 ~~~~~~~~~~~~~~~~~
@@ -276,7 +299,9 @@ the first ``clk_smp`` edge that samples ``pwr_nb_good`` high after
 ``rst_n`` is held for 16 cycles, the ``LO_DELAY`` broadcast is issued 16
 cycles after its release, and a restore gives each of the 16 records a slot
 of 40 cycles. Hold and ``iso_en`` fall 17 cycles after the last slot, so
-with a valid context the clamps open after edge ``g+691``. The first output
+with a valid context the clamps open after edge ``g+691``. Without a valid
+context the restore slots are skipped, and hold and ``iso_en`` fall and
+``STATE`` turns ON after edge ``g+51``. The first output
 group corrected by a restored notch leaves at edge ``g+695``, after
 ``pair_q``, ``sum_q``, ``err_q`` and ``smp_out_q``.
 
@@ -296,7 +321,9 @@ Accesses that meet a busy or powered-down resource have these outcomes.
    * - Any access other than ``ID`` while ``rst_smp_n`` is asserted, or
        until its release has reached the ``hclk`` domain
      - ERROR. An access already waiting when the reset is seen ends with
-       ERROR.
+       ERROR, unless its answer had already crossed, in which case it ends
+       with that answer (OKAY with the value read, or the access's own
+       ERROR).
    * - Tile window while ``STATE`` is not ON
      - ERROR
    * - Tile window while a sync or LO delay broadcast uses the tile bus
@@ -304,14 +331,16 @@ Accesses that meet a busy or powered-down resource have these outcomes.
    * - SRAM window while MBIST runs
      - ERROR
    * - SRAM window during a save or restore
-     - Waits until the sequence has finished with the SRAM, then completes
+     - Waits until the sequence has finished with the SRAM, then completes.
+       A low-half write does not wait, because it only loads the holding
+       register.
    * - SRAM window write waiting for a save when ``hresetn`` is asserted
      - The transfer ends with the reset. The write has started in the
        ``clk_smp`` domain, so it still lands in its own word once the save
        has finished with the SRAM. An access started after the release is
        held with wait states until that write has ended, and is then served
        normally
-   * - SRAM window write into words 0 to 127
+   * - A write of either half into words 0 to 127
      - Completes, and clears ``CTX_VALID`` of the context that holds the
        word
    * - Write to a notch register in the cycle the context controller
@@ -319,10 +348,9 @@ Accesses that meet a busy or powered-down resource have these outcomes.
      - Cannot happen, because restore runs only outside ON, where the tile
        window answers ERROR
    * - Any access in the first cycle after ``hresetn`` is released
-     - Served normally. ``ahb_hreadyout`` is low while the slave is in
-       reset, including the two ``hclk`` edges of its synchronizer after
-       ``hresetn`` rises, so a transfer started then waits and is served
-       once the slave is out of reset
+     - Served normally. ``ahb_hreadyout`` is high throughout the reset, as
+       AHB-Lite requires, and the slave takes the address phase at the
+       first ``hclk`` edge that samples ``hresetn`` high
    * - Access in the first cycle after the ``clk_smp`` domain is seen out of
        reset in the ``hclk`` domain
      - Served normally

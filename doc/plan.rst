@@ -326,9 +326,13 @@ Read alone, the common constraints give the flow's own mode, which holds
 neither ``scan_en`` nor ``test_mode``, so that the flow repairs the shift
 paths as well.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. The flops behind it use synchronous reset,
-since the kit's scan flops have no asynchronous reset.
+``rst_smp_n`` is asserted asynchronously and released through a two-flop
+synchronizer in the ``clk_smp`` domain. ``hresetn`` comes from the AHB-Lite
+fabric, which releases it on an ``hclk`` edge, so it resets the ``hclk``
+side directly and the slave takes the first transfer after the release. The
+flops behind both resets use synchronous reset, since the kit's scan flops
+have no asynchronous reset. As AHB-Lite requires, the slave drives
+``ahb_hreadyout`` high throughout its reset.
 
 ``rst_smp_n`` alone resets the whole ``clk_smp`` side: the datapath, the
 context controller (to OFF, with the tiles isolated, unclocked, held in
@@ -339,7 +343,8 @@ the other domain's state.
 
 Each domain's reset state is passed to the other through two flops, both
 assertion and release, so that no running flop samples an asynchronous
-edge. While the ``clk_smp`` side is in reset, as seen in ``hclk``, the AHB
+edge. The ``hclk`` side's state is a register that samples ``hresetn``.
+While the ``clk_smp`` side is in reset, as seen in ``hclk``, the AHB
 slave ends a waiting transfer with ERROR and answers new ``clk_smp``
 accesses with ERROR. While the ``hclk`` side is in reset, as seen in
 ``clk_smp``, the ``clk_smp`` side drops its acknowledge and starts no new
@@ -367,6 +372,24 @@ stable while ``ack`` is high. The ``hclk`` side synchronizes ``ack``
 through two flops, completes the transfer, drops ``req``, and waits for
 ``ack`` to fall before the next request.
 
+The held data must stay put under either reset as well. An ``hclk`` reset
+drops ``req`` at once, but the ``clk_smp`` side still sees it high for up
+to two of its edges and may start an access then. In the same way the
+``hclk`` side may complete from an ``ack`` that it saw before a ``clk_smp``
+reset reached it. The address, write flag and data registers therefore have
+no reset and load only when the slave takes a new transfer, and the read
+data and error registers have no reset and load only when an access ends.
+A reset can then cut an access short, but never hands the other side a
+value that was not sent. The exceptions in the SDC rest on this: each path
+from a held register to the register that captures it is bounded to one
+``clk_smp`` period by ``set_max_delay -ignore_clock_latency`` and has no
+hold check, since capture comes at least two edges of the capturing clock
+after the data settle. The sign-off configuration lists the same paths as
+qualified crossings with this reason. A simulation assertion in the
+``clk_smp`` half checks that the request data hold at every edge at which
+an access may start, and the bench's ``resets`` run sweeps both resets
+across transfers.
+
 Besides the handshake and the two reset states, ``pwr_nb_good`` and the
 interrupt level (``STATUS`` events and ``IRQ_EN``, computed in ``clk_smp``)
 each pass through a two-flop synchronizer. Nothing else crosses.
@@ -392,27 +415,31 @@ five states.
 
 Power-down, from ON, with context ``c = CTRL.CTX``:
 
-1. Assert hold to all tiles and wait 8 cycles for the last update.
+1. Assert hold to all tiles and wait 8 cycles for the last update. The
+   top's ``hold`` output rises after the edge that follows the one at
+   which ``STATE`` turns SAVE.
 2. Save the 16 notches in record order. For each, read ``FREQ``,
    ``NCTRL``, ``WEIGHT_I``, ``WEIGHT_Q`` and ``PHASE`` over the tile bus
    and write the two words of the record.
-3. Set ``CTX_VALID[c]``, assert ``iso_en``, assert tile ``rst_n``, stop the
-   tile clock gates and drop ``pwr_nb_on``. The state is OFF and
-   ``SEQ_DONE`` is set.
+3. On one edge, set ``CTX_VALID[c]`` and ``SEQ_DONE``, assert ``iso_en``
+   and tile ``rst_n``, stop the tile clock gates, drop ``pwr_nb_on`` and
+   turn the state to OFF.
 
 Power-up, from OFF, with context ``c``:
 
 1. Wait until the synchronized ``pwr_nb_good`` has been low since
    ``pwr_nb_on`` last fell. A regulator still acting on the last off
    command is never taken for a new power-good.
-2. Raise ``pwr_nb_on`` and wait for the synchronized ``pwr_nb_good``.
+2. Raise ``pwr_nb_on`` and wait for the synchronized ``pwr_nb_good``. Edge
+   ``g`` is the first ``clk_smp`` edge that samples ``pwr_nb_good`` high.
 3. Start the tile clocks with tile ``rst_n`` asserted, hold it 16 cycles,
    and release it.
 4. Broadcast ``CTRL.LO_DELAY`` to every tile.
 5. If ``CTX_VALID[c]`` is set, restore the 16 records. Otherwise the
    notches stay as reset left them (disabled, weights zero).
-6. Release hold after 16 cycles, then release ``iso_en``. The state is ON
-   and ``SEQ_DONE`` is set.
+6. Wait 16 cycles, then release hold and ``iso_en`` together after edge
+   ``g+691`` (``g+51`` without a valid context). ``STATE`` turns ON and
+   ``SEQ_DONE`` is set on that edge.
 
 Phase restore
 ~~~~~~~~~~~~~
@@ -630,6 +657,10 @@ reset had its end acknowledged to the next request, so a register read in
 the first cycle after ``hresetn`` could return the cut access's data. The
 ``resets`` run now makes that access. Any later change to ``rtl/`` must
 name the report, review finding or failing test that calls for it.
+
+The top's RTL changed once after the freeze, for five faults that the
+design review lists as T1 to T5, each with the bench check that failed
+before the change. The tile's RTL has not changed since the freeze.
 
 Sixteen-carrier derivative
 --------------------------
