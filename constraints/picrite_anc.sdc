@@ -150,9 +150,9 @@ set smp_sync [get_cells {u_bridge_smp.u_request_sync.stage* u_bridge_smp.u_reset
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $smp_sync
 set_false_path -hold -from [get_clocks hclk] -to $smp_sync
 
-# Address, write flag and data have no reset and change only when a new
-# transfer is taken, so they hold while the request is high and for as long
-# after an hclk reset as the clk_smp side may still start from them. They are
+# Address, write flag and data change only when a new transfer is taken, and
+# an hclk reset clears them 5 ns after it has dropped the request, so they
+# hold for as long as the clk_smp side may still start from them. They are
 # captured only after the synchronized request rises.
 set request_data [get_cells {bridge_address* bridge_write* bridge_wdata*}]
 set access_data [get_cells {access_address* access_write* access_wdata*}]
@@ -166,10 +166,10 @@ set ahb_sync [get_cells {u_bridge_hclk.u_acknowledge_sync.stage* u_bridge_hclk.u
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_smp] -to $ahb_sync
 set_false_path -hold -from [get_clocks clk_smp] -to $ahb_sync
 
-# Read data and error have no reset and change only when an access ends, so
-# they hold while the acknowledge is high and for as long after a clk_smp
-# reset as the hclk side may still complete from them. They are captured
-# only after the synchronized acknowledge rises.
+# Read data and error change only when an access ends, and a clk_smp reset
+# clears them only once the request is seen low, so they hold for as long as
+# the hclk side may still complete from them. They are captured only after
+# the synchronized acknowledge rises.
 set acknowledge_data [get_cells {acknowledge_data* acknowledge_error*}]
 set response [get_cells {ahb_hrdata* ahb_hresp* ahb_hreadyout*}]
 set_max_delay 1000 -ignore_clock_latency -from $acknowledge_data -to $response

@@ -347,8 +347,8 @@ resets and on the crossing describe the scheme as it is now.
        still completed from the acknowledge that it had seen. A refused
        ``CMD`` write answered OKAY in the same window.
      - high
-     - The returned data and error flag have no reset and load only when an
-       access ends.
+     - The returned data and error flag load only when an access ends, and
+       the ``clk_smp`` reset clears them only once it sees the request low.
      - ``test=resets`` (``rst_smp_n`` swept across reads and refused
        writes)
    * - T2
@@ -358,8 +358,9 @@ resets and on the crossing describe the scheme as it is now.
        and cleared bits, and a lost bit 11 leaves an access that no unit
        answers, so the crossing stays busy until ``rst_smp_n``.
      - high
-     - The request data have no reset and load only when the slave takes a
-       transfer. A simulation assertion in the ``clk_smp`` half fails when
+     - The request data load only when the slave takes a transfer, and the
+       ``hclk`` reset clears them at its third edge, 5 ns after the request
+       fell. A simulation assertion in the ``clk_smp`` half fails when
        they change at an edge at which an access may start.
      - ``test=resets`` (``hresetn`` swept across writes)
    * - T3

@@ -376,11 +376,16 @@ The held data must stay put under either reset as well. An ``hclk`` reset
 drops ``req`` at once, but the ``clk_smp`` side still sees it high for up
 to two of its edges and may start an access then. In the same way the
 ``hclk`` side may complete from an ``ack`` that it saw before a ``clk_smp``
-reset reached it. The address, write flag and data registers therefore have
-no reset and load only when the slave takes a new transfer, and the read
-data and error registers have no reset and load only when an access ends.
-A reset can then cut an access short, but never hands the other side a
-value that was not sent. The exceptions in the SDC rest on this: each path
+reset reached it. The address, write flag and data registers therefore load
+only when the slave takes a new transfer, and an ``hclk`` reset clears them
+only at its third edge, 5 ns after it dropped ``req`` and so after the
+latest edge at which the ``clk_smp`` side could start from them (two of its
+edges and the crossing's 1 ns bound). The read data and error registers
+load only when an access ends, and a ``clk_smp`` reset clears them only
+once it sees ``req`` low, since the ``hclk`` side completes only while
+``req`` is high. A reset can then cut an access short, but never hands the
+other side a value that was not sent, and every register is known after
+both resets. The exceptions in the SDC rest on this: each path
 from a held register to the register that captures it is bounded to one
 ``clk_smp`` period by ``set_max_delay -ignore_clock_latency`` and has no
 hold check, since capture comes at least two edges of the capturing clock

@@ -45,16 +45,31 @@ module anc_ahb_slave #(
 
   assign bridge_start = busy & first;
 
-  // Request data for the crossing, with no reset. The clk_smp side may still
-  // start an access from them for two of its edges after our reset has
-  // dropped the request, so they change only when a new transfer is taken.
+  // Request data for the crossing. The clk_smp side may still start an
+  // access from them for up to 3 ns after our reset has dropped the request
+  // (two of its edges and the crossing's bound), so in reset they are
+  // cleared only at the third edge, 5 ns after the request fell.
+  logic [1:0] reset_age;
+
   always_ff @(posedge clk) begin
-    if (rst_n && ahb_hreadyout && accept && !bad && !is_id && !smp_in_reset) begin
-      bridge_address <= ahb_haddr[11:2];
-      bridge_write <= ahb_hwrite;
-    end
-    if (rst_n && !ahb_hreadyout && busy && first && bridge_write) begin
-      bridge_wdata <= ahb_hwdata;
+    reset_age <= rst_n ? 2'b00 : {reset_age[0], 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_age[1]) begin
+        bridge_address <= '0;
+        bridge_write <= 1'b0;
+        bridge_wdata <= '0;
+      end
+    end else begin
+      if (ahb_hreadyout && accept && !bad && !is_id && !smp_in_reset) begin
+        bridge_address <= ahb_haddr[11:2];
+        bridge_write <= ahb_hwrite;
+      end
+      if (!ahb_hreadyout && busy && first && bridge_write) begin
+        bridge_wdata <= ahb_hwdata;
+      end
     end
   end
 

@@ -109,11 +109,17 @@ module anc_bridge_smp (
     end
   end
 
-  // No reset on the return data. The hclk side can still complete from an
-  // acknowledge that it saw before our reset reached it, so clearing them
-  // here would hand it a value that no register held.
+  // The hclk side can still complete from an acknowledge that it saw before
+  // our reset reached it, and it does so only while its request is high. In
+  // reset the return data are therefore cleared only once the request is
+  // seen low.
   always_ff @(posedge clk) begin
-    if (rst_n && request_level && hclk_running && access_done && serving) begin
+    if (!rst_n) begin
+      if (!request_level) begin
+        error <= 1'b0;
+        read_data <= '0;
+      end
+    end else if (request_level && hclk_running && access_done && serving) begin
       error <= access_error;
       read_data <= access_rdata;
     end

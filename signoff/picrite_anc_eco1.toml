@@ -62,6 +62,13 @@ name = ["pwr_nb_on"]
 modes = ["func", "tiles_off"]
 output_ns = [0.0, 0.5]
 
+# AHB reset, released on an hclk edge as AHB-Lite requires, with the other
+# AHB inputs' budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 1.1]
+
 # rst_smp_n, asserted asynchronously and released through anc_rst_sync.
 # hresetn is released on an hclk edge, as AHB-Lite requires, and is an
 # ordinary hclk input.
@@ -105,12 +112,12 @@ reason = "handshake acknowledge from clk_smp, synchronized in hclk"
 [[crossing]]
 scheme = "qualified"
 from = ["bridge_address", "bridge_write", "bridge_wdata"]
-reason = "address, write flag and data have no reset and change only when a transfer is taken, so they hold while the request is high and under either reset, and clk_smp captures them after the synchronized request rises"
+reason = "address, write flag and data change only when a transfer is taken, and an hclk reset clears them 5 ns after it has dropped the request, so they hold while clk_smp may start from them, which it does after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["acknowledge_data", "acknowledge_error"]
-reason = "read data and error have no reset and change only when an access ends, so they hold while the acknowledge is high and under either reset, and hclk captures them after the synchronized acknowledge rises"
+reason = "read data and error change only when an access ends, and a clk_smp reset clears them only once the request is seen low, so they hold while hclk may complete from them, which it does after the synchronized acknowledge rises"
 
 # Reset states passed between the domains, and the interrupt level
 [[crossing]]

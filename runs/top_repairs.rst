@@ -1,0 +1,146 @@
+Top repairs: crossing data under reset, the AHB reset, status events, LO delay
+==============================================================================
+
+Five faults of the top's RTL in releases 1.0.2 and 1.1.1, found after those
+releases and listed as T1 to T5 in the design review. None touches the
+tile. This record gives, for each, the bench check that shows it, the lines
+that the check printed on the released RTL and the result after the change,
+and then the new layouts of both tops and their sign-off.
+
+The RTL change is commit ``1cc8630``.
+
+Causes and fixes
+----------------
+
+T1. ``anc_bridge_smp`` cleared its returned read data and error flag on
+the ``clk_smp`` reset, together with the acknowledge. The ``hclk`` side
+completes on ``request & acknowledge_seen``, and ``acknowledge_seen`` and
+the ``clk_smp`` reset state reach it through separate synchronizers, so for
+up to two ``hclk`` edges it still saw the old acknowledge, had not yet seen
+the reset, and took the cleared data. The two registers now load only when
+an access ends, and the reset clears them only once the ``clk_smp`` side
+sees the request low, because the ``hclk`` side completes only while its
+request is high.
+
+T2. ``anc_ahb_slave`` cleared the request address, write flag and data on
+the ``hclk`` reset, on the edge on which ``anc_bridge_hclk`` drops the
+request. The ``clk_smp`` side still sees the request for up to two of its
+edges and may start an access from the data. In the RTL every bit changes
+on one edge, so the access read address 0, but in silicon each bit may
+arrive anywhere in the 1,000 ps of the SDC's bound. The three registers now
+load only when the slave takes a transfer, and the reset clears them at its
+third ``hclk`` edge, 5 ns after the request fell, when the ``clk_smp`` side
+can no longer start from them (two of its edges and the 1 ns bound, 3 ns at
+most). A simulation assertion in ``anc_bridge_smp`` fails when they change at an edge at which
+an access may start.
+
+T3. The slave reset ``ahb_hreadyout`` low and was released through the
+two flops of ``anc_rst_sync``, so HREADYOUT was low during the reset and
+an address phase in the first cycle after the release was ignored. AHB-Lite
+releases HRESETn on an ``hclk`` edge, so ``hresetn`` now resets the
+``hclk`` side directly, the SDC times it as an AHB input (1,100 ps), and
+``ahb_hreadyout`` resets high. A register of ``hresetn`` (``ahb_running``)
+feeds the ``clk_smp`` side's synchronizer, so that crossing still starts
+at a flop and keeps its ``set_max_delay`` bound. The crossing tables of
+both tops list ``ahb_running`` in place of ``ahb_rst_n`` and no longer
+name ``hresetn`` as a reset crossing.
+
+T4. ``anc_ctx_ctrl`` registered ``sequence_done`` and ``save_done`` on the
+edge that changed ``state``, and ``anc_smp_regs`` set the events from them
+one edge later. ``anc_mbist`` did the same with ``done``. The three now come
+from the last cycle of the sequence or of MBIST, so ``SEQ_DONE``,
+``CTX_VALID`` and ``MBIST_DONE`` change on the edge at which ``STATE`` or
+``MBIST_BUSY`` changes.
+
+T5. ``anc_ctx_ctrl`` dropped a pending LO delay broadcast whenever
+``state`` was not ON, and the power-up's own broadcast at ``g+34`` carries
+the value of that moment. A pending broadcast is now kept while the tiles
+are out of reset and goes out in the next free bus cycle.
+
+Bench checks
+------------
+
+The checks were written from the interface document into the existing
+runs, since the bench has ten of its twelve runs and the ECO copy adds two.
+Each was run on the RTL of commit ``1489285`` (the T2 assertion patched in
+for T2) and on the repaired RTL, on both products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 40 38
+
+   * - Item
+     - Run
+     - Check
+     - On the released RTL
+   * - T1
+     - ``resets``
+     - ``rst_smp_n`` falls at 54 times 0.3 ns apart after the address
+       phase of a ``STATUS`` read with the tiles ON, a refused
+       ``POWER_DOWN``, an SRAM read and a low-half SRAM write during MBIST.
+       Each must end with ERROR or the right value
+     - 15, 16, 16 and 16 of 54 fall times wrong
+   * - T2
+     - ``resets``
+     - ``hresetn`` cuts a ``CTRL`` write of 0x331 at 100 times across the
+       transfer. The next read must be served, and ``CTRL`` must hold the
+       old value or 0x331
+     - the assertion fired 41 times in the run, the first in the existing
+       SRAM-write sweep of the same run
+   * - T3
+     - ``resets``
+     - ``ahb_hreadyout`` at every ``hclk`` edge of a 17-edge reset with
+       ``ahb_hready`` high, then a read of ``CTRL`` (0x321) or two IDLE
+       transfers in the first cycles after the release
+     - HREADYOUT low at 16 of 17 edges, the read OKAY with 0, both IDLE
+       transfers stalled
+   * - T4
+     - ``power_cycle``, ``mbist``
+     - ``STATUS`` polled back to back across the change to OFF, to ON and
+       the end of MBIST, with the first read moved one ``clk_smp`` edge
+       over 20 points. Every read must show the old state with its old
+       events or the new state with its new ones
+     - point 9 of each sweep read 0x0001_0012, 0x0003_0010 and 0x0000_0010
+   * - T5
+     - ``power_cycle``
+     - ``CTRL`` written with ``LO_DELAY`` = 3 at ``g+58`` to ``g+73``, then
+       ``CTRL`` and every tile's ``LO_DELAY`` read after ON
+     - every tile read 1
+
+Lines from the released RTL (``picrite_anc``, signoff bench logs):
+
+.. code-block:: text
+
+   BENCH FAIL 26022.914 ns: rst_smp_n 9.60 ns after the address phase of a STATUS read with the tiles on: OKAY with 00000000, expected ERROR or OKAY with 00000110
+   BENCH FAIL 32539.042 ns: rst_smp_n 7.80 ns after the address phase of a POWER_DOWN write while OFF: OKAY with 00000000, expected ERROR
+   [43922000] %Error: anc_bridge_smp.sv:95: Assertion failed in picrite_anc_tb.dut.u_bridge_smp: request data changed while an access may start: 00300000331 to 00000000000
+   BENCH FAIL 52316.518 ns: hresetn, read in the first cycle: ahb_hreadyout not high at 16 of the 17 hclk edges in reset, from edge 2 on
+   BENCH FAIL 52326.066 ns: hresetn, read in the first cycle: read of CTRL ended OKAY with 00000000 after 2 wait states, expected OKAY with 00000321
+   BENCH FAIL 28962.920 ns: power-down, sweep point 9, first read 14.62 ns after edge OFF-20: read 0 of the poll gave STATUS 00010012, expected 00010011 before the change or 00030112 after it (bits ffffffef)
+   BENCH FAIL 29736.920 ns: power-up, sweep point 9, first read 14.62 ns after edge g+671: read 0 of the poll gave STATUS 00030010, expected 00030014 before the change or 00030110 after it (bits ffffffff)
+   BENCH FAIL 35523.920 ns: MBIST end, sweep point 9, first read 14.62 ns after edge irq-26: read 0 of the poll gave STATUS 00000010, expected 00000018 before the change or 00000210 after it (bits ffffffff)
+   BENCH FAIL 46886.920 ns: LO_DELAY written during the restore: 0x41c reads 00000001, expected 00000003
+
+On the repaired RTL every run of both products ends with BENCH PASS and the
+assertion does not fire. The sweeps still reach both sides: 22 of the
+``STATUS`` reads were answered and 32 cut, 36 of the ``CTRL`` writes landed
+and 64 were dropped, and each T4 sweep has first reads on both sides of the
+change. The bench's wall time went from 5.4 to 7.4 s (``picrite_anc``) and
+from 9.6 to 10.8 s (``picrite_anc16``), summed over the runs.
+
+Weaknesses of these checks, as found:
+
+* T2 is visible only through the assertion, since the RTL changes every
+  bit on one edge. On the released RTL the run stops at the first
+  assertion, which comes from the older SRAM-write sweep of the same run.
+  The count above comes from the same binary run again with Verilator's
+  error limit raised.
+* The T4 sweeps place their reads by pausing ``hclk`` once, which shifts
+  ``hclk`` against ``clk_smp`` for the rest of the run, and the MBIST sweep
+  anchors on ``irq`` with an estimated lag of 6 edges. The window sits at
+  point 9 of 0 to 19 on the released RTL, so the margin is about 8 points.
+* The bench's bus monitor still allows four cycles of HREADYOUT low after
+  ``hresetn``. The ``resets`` run judges those cycles edge by edge instead.
+* ``bench_stream_start_ns`` moved from 1,158.9 to 1,148.9 ns, 5 ns from
+  the bench's ``hresetn`` release, now just after an ``hclk`` edge, and 5
+  ns from the slave leaving reset two edges earlier.
