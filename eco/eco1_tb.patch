@@ -31,7 +31,7 @@ diff -ruN a/tb/picrite_anc_tb_ahb.svh b/tb/picrite_anc_tb_ahb.svh
  
    localparam int STATE_ON = 0;
    localparam int STATE_SAVE = 1;
-@@ -341,8 +340,8 @@
+@@ -343,8 +342,8 @@
      ahb_transfer(1'b0, ADDR_ID, 32'h0, 3'd2, data, resp, waits);
      if (resp != RESP_OKAY) fail($sformatf("ID read: %s", resp_name(resp)));
      else if (waits != 0) fail($sformatf("ID read took %0d wait states", waits));

@@ -7,7 +7,7 @@ tile. This record gives, for each, the bench check that shows it, the lines
 that the check printed on the released RTL and the result after the change,
 and then the new layouts of both tops and their sign-off.
 
-The RTL change is commit ``1cc8630``.
+The RTL change is commits ``1cc8630`` and ``ac1ed62``.
 
 Causes and fixes
 ----------------
@@ -139,8 +139,11 @@ Weaknesses of these checks, as found:
   ``hclk`` against ``clk_smp`` for the rest of the run, and the MBIST sweep
   anchors on ``irq`` with an estimated lag of 6 edges. The window sits at
   point 9 of 0 to 19 on the released RTL, so the margin is about 8 points.
-* The bench's bus monitor still allows four cycles of HREADYOUT low after
-  ``hresetn``. The ``resets`` run judges those cycles edge by edge instead.
+* The bench's bus monitor now fails HREADYOUT low outside a data phase
+  from the first edge after ``hresetn`` and HREADYOUT low inside the
+  reset from its second sampled edge on (the first sample comes before
+  any edge has reset the slave). On the released RTL every run fails at
+  it, the first at 6.42 ns of the workload run.
 * ``bench_stream_start_ns`` moved from 1,158.9 to 1,148.9 ns, 5 ns from
   the bench's ``hresetn`` release, now just after an ``hclk`` edge, and 5
   ns from the slave leaving reset two edges earlier.

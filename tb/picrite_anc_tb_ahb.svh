@@ -211,24 +211,25 @@
   // bus protocol monitor
   bit mon_data = 0;
   bit mon_error_first = 0;
-  int mon_since_reset = 0;
+  bit mon_in_reset = 0;
 
   initial begin
     forever begin
       @(negedge hclk);
       #(hclk_period / 2.0 - SAMPLE_LEAD);
-      mon_since_reset = (hresetn === 1'b1) ? mon_since_reset + 1 : 0;
       if (hresetn !== 1'b1) begin
+        // No edge has reset the slave yet at the first sample that sees
+        // hresetn low, so HREADYOUT is judged from the second one on.
+        if (mon_in_reset && ahb_hreadyout !== 1'b1)
+          fail("ahb_hreadyout not high in hresetn");
         mon_data = 0;
         mon_error_first = 0;
       end else if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)) begin
         fail("ahb_hreadyout or ahb_hresp unknown after hresetn");
       end else begin
-        // The first cycles after hresetn are left to the resets run, which
-        // judges HREADYOUT there edge by edge.
         if (!mon_data && ahb_hresp)
           fail("ERROR outside a data phase");
-        if (!mon_data && !ahb_hreadyout && mon_since_reset > 4)
+        if (!mon_data && !ahb_hreadyout)
           fail("slave not ready outside a data phase");
         if (mon_data && mon_error_first && !(ahb_hreadyout && ahb_hresp))
           fail("ERROR response did not take its second cycle");
@@ -237,6 +238,7 @@
         mon_error_first = mon_data && ahb_hresp && !ahb_hreadyout;
         if (ahb_hready) mon_data = ahb_hsel && ahb_htrans[1];
       end
+      mon_in_reset = hresetn !== 1'b1;
     end
   end
 
