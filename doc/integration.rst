@@ -1049,10 +1049,50 @@ four sessions finds a pin over its max_transition, and flat timing counts
 ``65ca8f0``, before the limit was added, 75 pins at SS and 46 at FF inside
 the tiles were over the kit's limit flat, with the worst at 515 ps.
 
+Top repairs after releases 1.0.2 and 1.1.1
+------------------------------------------
+
+The top's RTL was repaired for five faults after releases 1.0.2 and 1.1.1
+(design review, items T1 to T5), and both tops were laid out again with the
+same flow. The tiles did not change, and their views are byte for byte
+those of the releases. For the chip the following changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change from releases 1.0.2 and 1.1.1
+   * - ``hresetn``
+     - Must be released on an ``hclk`` edge, as AHB-Lite requires, and is
+       timed as an AHB input with 1,100 ps (Port budgets). It no longer
+       passes a synchronizer inside the block.
+   * - ``ahb_hreadyout``
+     - High throughout the ``hclk`` reset. The slave takes a transfer in
+       the first cycle after the release.
+   * - Crossing
+     - A read cut by ``rst_smp_n`` after its answer has crossed ends with
+       that answer, and a reset never hands either side data that were not
+       sent (the interface's access outcomes).
+   * - ``STATUS``
+     - ``SEQ_DONE``, ``CTX_VALID`` and ``MBIST_DONE`` change on the edge
+       at which ``STATE`` or ``MBIST_BUSY`` changes, not one edge later.
+   * - ``CTRL.LO_DELAY``
+     - A write while the tiles are out of reset reaches every tile, also
+       during a power-up.
+   * - Pins, outline, LEF
+     - Unchanged. The tops' LEF files are byte for byte those of the
+       releases.
+   * - GDS, netlist, SPEF, Liberty
+     - New, from the new layouts. The tables of these notes other than
+       this one give the figures of the releases' clean runs, and the
+       figures of the new layouts are in the README and the run record
+       ``runs/top_repairs.rst``.
+
 Release 1.2: output clip counter
 --------------------------------
 
-Release 1.2 is release 1.0.2's top with the output clip counter added as a
+Release 1.2 is planned as the top with the output clip counter added as a
 functional ECO on its routed layout (Picrite-ANC plan, section "Functional
 ECO 1: output clip counter"). For the chip, two registers change and the
 views are new. Nothing changes at the ports, the pins, the outline, the
@@ -1086,9 +1126,10 @@ domain still clears the count, and its value is lost, so an AHB reset
 during a read can hide up to one read's worth of clips. A read cut before
 it reached the ``clk_smp`` domain clears nothing.
 
-The ECO's layout does not close yet, so release 1.2 has no views and no
-figures here. The registers above are those of the patched RTL, which the
-bench tests (Picrite-ANC interface, section "Output clip count").
+The ECO's layout has not closed, so release 1.2 has no views and no
+figures here, and its work is deferred. Its patch applies to the repaired
+RTL, and the registers above are those of the patched RTL, which the bench
+tests (Picrite-ANC interface, section "Output clip count").
 
 Sixteen-carrier derivative
 --------------------------

@@ -298,22 +298,29 @@ TOP_ECO_INPUT_HOLD_MARGIN := 20
 # Below the SS Liberty limit of 320 ps on every clock-tree output
 TOP_ECO_CLOCK_SLEW := 290
 
+# A design that sets TOP_ECO_TILE_EARLY times the tiles at FF with a copy of
+# their model whose clock-to-output arcs start at the earliest clock branch
+TOP_ECO_TILE_FF_LIB := $(if $(TOP_ECO_TILE_EARLY),$(TOP_BUILD)/eco/$(TILE)_ff_early.lib,$(TILE_VIEWS)/$(TILE)_ff.lib)
+
 $(TOP_BUILD)/.stamp/eco: $(TOP_BUILD)/5_route.odb FORCE
 	$(call hash_stamp,$(TOP_BUILD)/5_route.odb flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/top/clock_report.tcl \
-	  flow/top/spef.tcl flow/top/eco.tcl flow/top/hold_swaps.tcl flow/top/eco_swaps.tcl $(TOP_SDC),\
-	  $(TOP_LATE_SETTINGS) ECO=$(TOP_ECO_SETUP_MARGIN)/$(TOP_ECO_HOLD_MARGIN)/$(TOP_ECO_INPUT_HOLD_MARGIN)/$(TOP_ECO_CLOCK_SLEW) $(RCX_RULES))
+	  flow/top/spef.tcl flow/top/eco.tcl flow/top/hold_swaps.tcl flow/top/eco_swaps.tcl $(TOP_SDC)$(if $(TOP_ECO_TILE_EARLY), flow/top/tile_early_lib.py),\
+	  $(TOP_LATE_SETTINGS) ECO=$(TOP_ECO_SETUP_MARGIN)/$(TOP_ECO_HOLD_MARGIN)/$(TOP_ECO_INPUT_HOLD_MARGIN)/$(TOP_ECO_CLOCK_SLEW) $(RCX_RULES)$(if $(TOP_ECO_TILE_EARLY), TILE_EARLY))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/.stamp/eco
 	rm -f $(TOP_BUILD)/5_3_eco.spef
+	$(if $(TOP_ECO_TILE_EARLY),mkdir -p $(TOP_BUILD)/eco && $(PYTHON_EXE) flow/top/tile_early_lib.py $(TILE_VIEWS)/$(TILE)_ff.lib $(TOP_ECO_TILE_FF_LIB))
 	STAGE_IN=$(TOP_BUILD)/5_route.odb SPEF=$(TOP_BUILD)/5_route.spef RCX_RULES=$(RCX_RULES) \
 	$(OPENROAD_TOP) -log $(TOP_LOG)/5_3_spef.log flow/top/spef.tcl
-	$(TOP_LATE_ENV) SPEF=$(TOP_BUILD)/5_route.spef RCX_RULES=$(RCX_RULES) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(TOP_LATE_ENV) FAST_MACRO_LIBS="$(TOP_ECO_TILE_FF_LIB) $(SRAM_LIB)" \
+	SPEF=$(TOP_BUILD)/5_route.spef RCX_RULES=$(RCX_RULES) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	STAGE_IN=$(TOP_BUILD)/5_route.odb STAGE_OUT=$@ \
 	$(OPENROAD_TOP) -log $(TOP_LOG)/5_3_eco.log flow/top/eco.tcl
 	@# Hold buffers mean a new route and its own SPEF: threshold swaps on it
 	if [ -f $(TOP_BUILD)/5_3_eco.spef ]; then \
-	  $(TOP_LATE_ENV) SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(TOP_LATE_ENV) FAST_MACRO_LIBS="$(TOP_ECO_TILE_FF_LIB) $(SRAM_LIB)" \
+	  SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) STAGE_IN=$@ STAGE_OUT=$@ \
 	  $(OPENROAD_TOP) -log $(TOP_LOG)/5_3_eco_swaps.log flow/top/eco_swaps.tcl; fi
 	@cat $(TOP_BUILD)/reports/5_3_eco.rpt

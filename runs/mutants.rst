@@ -561,3 +561,33 @@ unchanged. The lock check was not run on the clean copy of ``picrite_anc``.
 Gatesim was not run with the new ``resets`` check either, and the
 derivative's sign-off was not repeated with it. Mutant 97 was shown caught
 only on the repeated mutant build, since the sign-off no longer draws it.
+
+After the top repairs
+---------------------
+
+With the repaired top (commits ``1cc8630`` to ``7ab1500``), the top's
+sign-off draws the same survivors as before, 12 and 103 (the ICG test
+enable and the notch's run count, explained above), with 29 of 30 caught
+and 19 of 20 in control logic. The ECO level's draw on the patched copy
+(``signoff run signoff/picrite_anc_eco1.toml --only
+lock,design,bench,coverage,mutants``) catches 29 of 30 and 18 of 20. Its
+survivors are 13 and 106, which are 12 and 103 under the ECO's numbering,
+and a new one, 99:
+
+.. code-block:: text
+
+   survivor 99 (control): .../rtl/anc_ahb_slave.sv:53: u_ahb_slave.accept stuck at 1 in 'rst_n && ahb_hreadyout && accept', in the logic of u_ahb_slave.bridge_address
+
+With ``accept`` stuck at 1, the request address and write flag also load in
+idle cycles from whatever the bus drives. We hold that no input sequence
+shows this at an output, and the tool's proof did not decide it within its
+time. The request data are read only by the ``clk_smp`` side, and only
+from an edge at which its synchronized request is high and not yet served.
+The request rises only after a transfer has been taken, which loads the
+registers again and brings ``ahb_hreadyout`` low until the transfer ends,
+so no idle load can fall between the taking of a transfer and its start in
+``clk_smp``. After the transfer ends the ``clk_smp`` side has marked the
+request as served until it sees it low. An ``hclk`` reset drops the request
+but stops every load, and its minimum length of 16 cycles outlasts the
+two ``clk_smp`` edges in which the old request can still be seen. This is
+an argument, not a proof, and the mutant stays listed as a survivor.
