@@ -348,3 +348,43 @@ records beside this file give the reports behind each row.
      - 63 router markers (last attempt, round 1 not ended)
      - 434 cells added, 106 removed
      - eco1.rst
+   * - Repaired top RTL (1cc8630), first layout, development build
+     - picrite_anc
+     - GDS; sign-off failed ``sdc`` on ``hresetn`` (no port budget); own four-state checks failed on the 76 crossing data flops left without reset
+     - +26.0 (flow's ECO report)
+     - 0
+     - +3.2 (flow's ECO report)
+     - 0
+     - 0
+     - \-
+     - top_repairs.rst
+   * - Repaired top RTL (ac1ed62), second layout
+     - picrite_anc
+     - sign-off timing met; flat timing failed hold at FF, tile 5 into ``pair_q[2]``; an ECO hold margin of 12 ps then took sign-off hold to -3.2
+     - +42.6 routed
+     - 0
+     - -3.2 flat at FF (model +4.8)
+     - 0
+     - 0
+     - \-
+     - top_repairs.rst
+   * - Repaired top, ECO against the tiles' earliest clock branch (b31a34e)
+     - both
+     - SIGNOFF PASS at both levels (``--record`` at the top), every own check passes
+     - +28.5 tile, +48.8 top
+     - 0
+     - +12.8 tile, +3.1 top (flat +3.1)
+     - 0
+     - 0
+     - 4,268 and 53,292 um2
+     - top_repairs.rst
+   * - Repaired derivative top (ac1ed62)
+     - both, derivative
+     - tile SIGNOFF PASS; top fails ``electrical`` (322.7 ps against 320 at SS), ``clocks`` (62.9 ps against 60 at TT) and ``record``
+     - +21.9 tile, +8.4 top
+     - 0
+     - +14.0 tile, +6.9 top
+     - 0
+     - 0
+     - 8,058.7 and 90,261.9 um2
+     - top_repairs.rst

@@ -33,24 +33,24 @@ anc_tile2,setup_slack_ns,0.021941
 anc_tile2,synth_cells,36726
 anc_tile2,timed_endpoints,8250
 anc_tile2,wire_length_um,143294
-picrite_anc,bench_cycles,5179
+picrite_anc,bench_cycles,5169
 picrite_anc,bench_loop_latency_cycles,11
 picrite_anc,bench_samples_per_cycle,4
-picrite_anc,bench_stream_end_ns,5178.9
-picrite_anc,bench_stream_start_ns,1158.9
-picrite_anc,cell_area_um2,1474.52
+picrite_anc,bench_stream_end_ns,5168.9
+picrite_anc,bench_stream_start_ns,1148.9
+picrite_anc,cell_area_um2,1515.87
 picrite_anc,core_area_um2,50993.8
 picrite_anc,die_area_um2,53291.6
-picrite_anc,excepted_endpoints,634
+picrite_anc,excepted_endpoints,622
 picrite_anc,exceptions,17
-picrite_anc,hold_slack_ns,0.003965
+picrite_anc,hold_slack_ns,0.003146
 picrite_anc,max_delays_ns,1
 picrite_anc,period_ns,1
-picrite_anc,power_mw,87.5816
-picrite_anc,setup_slack_ns,0.018402
-picrite_anc,synth_cells,9715
-picrite_anc,timed_endpoints,9538
-picrite_anc,wire_length_um,156489
+picrite_anc,power_mw,87.8499
+picrite_anc,setup_slack_ns,0.0488
+picrite_anc,synth_cells,9988
+picrite_anc,timed_endpoints,9529
+picrite_anc,wire_length_um,157481
 picrite_anc16,bench_cycles,5819
 picrite_anc16,bench_loop_latency_cycles,11
 picrite_anc16,bench_samples_per_cycle,4

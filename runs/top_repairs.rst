@@ -147,3 +147,112 @@ Weaknesses of these checks, as found:
 * ``bench_stream_start_ns`` moved from 1,158.9 to 1,148.9 ns, 5 ns from
   the bench's ``hresetn`` release, now just after an ``hclk`` edge, and 5
   ns from the slave leaving reset two edges earlier.
+
+Layout
+------
+
+Both tops were laid out again from synthesis with the flow unchanged, on
+the tile views of a rebuild of the tiles, which came out byte for byte as
+the committed ones (LEF and the three Liberty files of both tiles). The
+tops' LEF files are also unchanged.
+
+The first layout of ``picrite_anc`` (RTL of ``1cc8630``) failed the own
+four-state checks: the 76 request and return data flops of the crossing
+had no reset and stayed unknown after reset (``unknown flop
+bridge_wdata[15]$_DFFE_PP_.state``, ``76 unknown always-on flops at the
+end``). Its sign-off run also failed ``sdc`` on ``hresetn``, which no port
+budget of the locked limits names:
+
+.. code-block:: text
+
+   fail input_delay/func: hresetn: no [[timing.port]] gives input_ns (the SDC has [0, 1.1] ns against the mean clock arrival at SS)
+
+Commit ``ac1ed62`` clears the data in reset again, but only once the other
+side can no longer take them, and gives ``hresetn`` the AHB inputs' budget
+in each top's configuration. Every other check of that run passed,
+``crossings`` with ``ahb_running`` among them.
+
+The second layout passed sign-off timing, but the own flat timing check
+failed hold at FF by 3.2 ps on three paths from tile 5 into
+``u_est_tree.pair_q[2]``, where the sign-off run, which times the tiles by
+their Liberty models, read +4.8 ps:
+
+.. code-block:: text
+
+   mode       corner setup_wns setup_tns  hold_wns  hold_tns tile_hold t2s_setup  t2s_hold ...  result
+   func       ff         333.4       0.0      -3.2     -11.4      14.6     508.1      -3.2 ...  FAIL
+
+The tile model gives each output one clock-to-output arc, taken from the
+tile's latest clock branch (``max_clock_tree_path`` 134.3 ps rise against
+``min_clock_tree_path`` 110.9 ps at FF), so an output from an earlier
+branch leaves sooner than the model says. A first attempt raised the ECO's
+hold margin to 12 ps for every path. Its threshold swaps after the reroute
+then took the worst hold in the model from +2.8 to -3.2 ps, and sign-off
+failed (``hold_slack_ns=-0.003175``). The kept fix leaves the margin at 2
+ps and lets the ECO's FF session read a copy of the tile's FF model whose
+rising-edge arcs are moved earlier by that span, 23.4 ps rise and 26.3 ps
+fall (``flow/top/tile_early_lib.py``, ``TOP_ECO_TILE_EARLY``). The ECO then
+inserted 25 hold buffers on the tile-to-spine paths:
+
+.. code-block:: text
+
+   routed                 setup   42.6 ps, hold  -17.5 ps
+   30 threshold swaps, 25 hold buffers, all signal nets routed again
+   buffers, rerouted      setup   48.8 ps, hold  -11.7 ps
+   3 threshold swaps for hold after the reroute
+
+These slacks are those of the ECO's own session, with the earlier tile
+arcs and the flow's 20 ps input hold margin (the worst, -11.7 ps, is an
+``smp_in_data`` input).
+
+The third layout, with the flow of commit ``b31a34e``, signs off. Its
+sign-off run with ``--record`` gave ``SIGNOFF PASS picrite_anc: 30 passed;
+not applicable: frozen, antenna, faults, record``, and the tile's gave
+``SIGNOFF PASS anc_tile: 29 passed``. Every own check of ``make checks``
+passes on the final databases. Against release 1.0.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.2
+     - Repaired top
+   * - Setup at SS, func (sign-off)
+     - +18.4 ps
+     - +48.8 ps
+   * - Hold at FF, every mode (sign-off)
+     - +4.0 ps
+     - +3.1 ps
+   * - Flat hold at FF, tile to spine
+     - \-
+     - +7.7 ps (worst flat hold +3.1 ps)
+   * - Top cells at synthesis, placed
+     - 9,715 and 10,592
+     - 9,988 and 10,933
+   * - SLVT share, top
+     - 9.9%
+     - 7.0%
+   * - Static IR, top share, VDD_AON
+     - 1.47%
+     - 1.45%
+   * - Block power, workload, TT
+     - 87.6 mW
+     - 87.8 mW
+   * - Top scan chains
+     - 426, 426, 425, 87
+     - 425, 425, 424, 90
+
+
+The derivative's layout of the repaired RTL passed every sign-off check
+except three. ``electrical`` failed on two loads of one long net at 322.7
+ps against the SS limit of 320 ps. The slew stage had swapped its driver
+``place2945`` to SLVT (329.4 to 322.7 ps) and has no faster flavour left,
+so the driver needs upsizing and a reroute. ``clocks`` failed on the clock
+pin of ``reg_sel[0]`` at 62.9 ps against 60 ps at TT. It is the one
+register that the tree hung on a trunk net (``clknet_3_7_1_clk_smp_regs``,
+a BUFx12f with sinks over 111 um), and it needs a leaf buffer of its own.
+``record`` failed because the figures are new (setup +8.4 ps against the
+recorded +32.7 ps). Flat timing failed on the same two slews and met setup
+and hold (+8.4 ps at SS, +6.9 ps at FF). These stand in ``signoff/pending``.
+Neither fix was run in this round. The derivative's idle power and summed
+IR checks were not run on this layout.
