@@ -207,8 +207,8 @@ A write to ``CTRL`` while the tiles are out of reset is also written to the
 LO delay register of all eight tiles in one broadcast bus cycle, the next
 one that the tile bus has free, also in the middle of a save or restore.
 The context controller writes the same value to every tile at edge
-``g+34`` of each power-up, after the tile reset and before adaptation is
-released, so the setting survives a power cycle. A write while the tiles
+``g+34`` of each power-up (``g`` as in the power-up below), after the tile
+reset and before adaptation is released, so the setting survives a power cycle. A write while the tiles
 are in reset reaches them with that broadcast, and one after it with its
 own broadcast, so every tile holds the value in ``CTRL`` by the time
 ``STATE`` turns ON. Every ``CTRL`` write that is broadcast carries its

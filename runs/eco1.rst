@@ -257,3 +257,17 @@ report. The sign-off run of the ECO level without a final database
 (``build/signoff_eco1_open``) failed every layout, timing and
 equivalence check on the missing file, as expected, and its list of
 failed checks is the pending list.
+
+After the top repairs
+---------------------
+
+The work on this ECO is deferred. After the top repairs (run record "Top
+repairs"), the three patches were made again against the repaired RTL,
+model and bench, with the same changes. On the patched copy,
+``signoff run signoff/picrite_anc_eco1.toml --only
+lock,design,bench,coverage,mutants`` passes: 12 bench runs,
+``bench_clip_model_total=2627``, coverage 99.6% of lines and 99.7% of
+branches, mutants 29 of 30 and 19 of 20 (``runs/mutants.rst``). The layout stages
+were not run on the repaired top, and ``make signoff`` and ``make handoff``
+no longer call them. Every figure above comes from commit ``1489285`` and
+release 1.0.2's routed top.

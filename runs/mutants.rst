@@ -570,9 +570,11 @@ sign-off draws the same survivors as before, 12 and 103 (the ICG test
 enable and the notch's run count, explained above), with 29 of 30 caught
 and 19 of 20 in control logic. The ECO level's draw on the patched copy
 (``signoff run signoff/picrite_anc_eco1.toml --only
-lock,design,bench,coverage,mutants``) catches 29 of 30 and 18 of 20. Its
-survivors are 13 and 106, which are 12 and 103 under the ECO's numbering,
-and a new one, 99:
+lock,design,bench,coverage,mutants``) on the final RTL (``ac1ed62``)
+catches 29 of 30 and 19 of 20, with survivors 13 and 103, the same two as
+above under the ECO's numbering. An earlier draw, on the RTL of
+``1cc8630`` whose crossing data had no reset at all, caught 29 of 30 and
+18 of 20 and left a new survivor, 99:
 
 .. code-block:: text
 
@@ -590,4 +592,4 @@ so no idle load can fall between the taking of a transfer and its start in
 request as served until it sees it low. An ``hclk`` reset drops the request
 but stops every load, and its minimum length of 16 cycles outlasts the
 two ``clk_smp`` edges in which the old request can still be seen. This is
-an argument, not a proof, and the mutant stays listed as a survivor.
+an argument, not a proof. The final RTL's draw no longer picks this term.

@@ -148,7 +148,7 @@ review, and the run record in `runs/eco1.rst`.
 The work is deferred. The patches apply to the repaired RTL and bench, and
 `signoff run signoff/picrite_anc_eco1.toml --only
 lock,design,bench,coverage,mutants` passes on the patched copy (bench 12
-runs, CLIP_COUNT total 2,627 equal to the model's, mutants 29 of 30 and 18
+runs, CLIP_COUNT total 2,627 equal to the model's, mutants 29 of 30 and 19
 of 20, `runs/mutants.rst`). CI runs its lock, design and bench. The layout
 stages (`make eco-final` and after) are outside `make signoff`, `make
 handoff` and CI. They last ran at commit `1489285`, on release 1.0.2's
