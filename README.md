@@ -30,8 +30,9 @@ those of the releases. Both tops were laid out again from the repaired RTL.
 
 * Eight carriers (`anc_tile`, `picrite_anc`): both levels give SIGNOFF PASS (`anc_tile`
   29 passed, `picrite_anc` 30 passed with `record` writing the new figures
-  to `runs/signoff.csv`), and every own check of `make checks` passes on
-  the final databases.
+  to `runs/signoff.csv`), every own check of `make checks` passes on the
+  final databases, the summed IR check passes, and `make handoff` gathered
+  23 files with a manifest.
 * Sixteen carriers (`anc_tile2`, `picrite_anc16`): the tile gives SIGNOFF
   PASS (29 passed). The new top layout is **not signed off**. Its sign-off
   run fails `electrical` (two loads of one net at 322.7 ps against the SS
