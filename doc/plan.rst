@@ -757,9 +757,12 @@ loses half. It times the tile side of the tree with a clock-wire
 capacitance of 0.095 fF/um and the register side with 0.13 fF/um, as the
 extraction of a routed top gave them: the long trunks that feed the outer
 rows run through the sparse spine, and the leaf nets among the logic. The
-routed database is then only checked against the same window. A last
+routed database is then only checked against the same window. A later
 stage moves any driver whose net reaches a load above 300 ps to a faster
-flavour.
+flavour. The last one moves each register that the tree left on a trunk
+net to the trunk's nearest leaf buffer and splits a net still over 300 ps
+with a buffer halfway to its loads. It then routes every signal net again
+and repeats the swaps on the new wiring.
 
 Register copies. Two static fanouts grow with the derivative and are split
 in its RTL. Notch 1 gets its own copy of the LO delay register, loaded by

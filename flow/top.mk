@@ -329,7 +329,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/.stamp/eco
 # a check of the tile clocks on the routed parasitics, which stops the flow
 # when a tile lies outside the window, then slew and hold by threshold
 # swaps. The ECO's reroute can leave a long net a few ps over the slew limit.
-TOP_ECO_OUT := $(if $(TOP_ECO_DATA_SLEW),5_4_slew,5_3_eco)
+TOP_ECO_OUT := $(if $(TOP_ECO_ELECTRICAL),5_5_electrical,$(if $(TOP_ECO_DATA_SLEW),5_4_slew,5_3_eco))
 
 $(TOP_BUILD)/.stamp/slew: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call hash_stamp,$(TOP_BUILD)/5_3_eco.odb flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/top/clock_report.tcl \
@@ -344,9 +344,34 @@ $(TOP_BUILD)/5_4_slew.odb: $(TOP_BUILD)/.stamp/slew
 	cat $(TOP_BUILD)/reports/5_4_balance.rpt; \
 	$(TOP_LATE_ENV) SPEF=$$spef \
 	ECO_DATA_SLEW=$(TOP_ECO_DATA_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) STAGE_IN=$(TOP_BUILD)/5_3_eco.odb STAGE_OUT=$@ \
+	ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) STAGE_IN=$(TOP_BUILD)/5_3_eco.odb STAGE_OUT=$@ SLEW_REPORT=5_4_slew \
 	$(OPENROAD_TOP) -log $(TOP_LOG)/5_4_slew.log flow/top/eco_slew.tcl
 	@cat $(TOP_BUILD)/reports/5_4_slew.rpt
+
+# Electrical repair on the slew stage's database, for a design that sets
+# TOP_ECO_ELECTRICAL: registers off clock trunks and long nets split, with
+# the touched nets routed again (flow/top/eco_electrical.tcl), then the slew
+# stage's swaps on the new wiring and its own parasitics
+TOP_ECO_ROUTE_ROUNDS := 2
+TOP_ECO_ROUTE_ITERATIONS := 10
+
+$(TOP_BUILD)/.stamp/electrical: $(TOP_BUILD)/5_4_slew.odb FORCE
+	$(call hash_stamp,$(TOP_BUILD)/5_4_slew.odb flow/corners.tcl flow/vt_share.tcl flow/block_clocks.tcl flow/top/clock_report.tcl \
+	  flow/top/hold_swaps.tcl flow/top/eco_electrical.tcl flow/eco/route_rounds.tcl flow/top/eco_slew.tcl $(TOP_SDC),\
+	  $(TOP_LATE_SETTINGS) ELECTRICAL=$(TOP_ECO_DATA_SLEW)/$(TOP_ECO_SETUP_MARGIN)/$(TOP_ECO_HOLD_MARGIN)/$(TOP_ECO_INPUT_HOLD_MARGIN)/$(TOP_ECO_ROUTE_ROUNDS)/$(TOP_ECO_ROUTE_ITERATIONS) $(RCX_RULES))
+
+$(TOP_BUILD)/5_5_electrical.odb: $(TOP_BUILD)/.stamp/electrical
+	spef=$$(ls $(TOP_BUILD)/5_3_eco.spef 2>/dev/null || echo $(TOP_BUILD)/5_route.spef); \
+	$(TOP_LATE_ENV) SPEF=$$spef RCX_RULES=$(RCX_RULES) ECO_DATA_SLEW=$(TOP_ECO_DATA_SLEW) \
+	ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) STAGE_IN=$(TOP_BUILD)/5_4_slew.odb STAGE_OUT=$@ \
+	ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+	$(OPENROAD_TOP) -log $(TOP_LOG)/5_5_electrical.log flow/top/eco_electrical.tcl
+	@cat $(TOP_BUILD)/reports/5_5_electrical.rpt
+	$(TOP_LATE_ENV) SPEF=$(TOP_BUILD)/5_5_electrical.spef \
+	ECO_DATA_SLEW=$(TOP_ECO_DATA_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) STAGE_IN=$@ STAGE_OUT=$@ SLEW_REPORT=5_5_slew \
+	$(OPENROAD_TOP) -log $(TOP_LOG)/5_5_slew.log flow/top/eco_slew.tcl
+	@cat $(TOP_BUILD)/reports/5_5_slew.rpt
 
 # Final layout: fill, netlist, GDS
 top-final: $(TOP_BUILD)/6_final.gds

@@ -51,21 +51,21 @@ picrite_anc,setup_slack_ns,0.0488
 picrite_anc,synth_cells,9988
 picrite_anc,timed_endpoints,9529
 picrite_anc,wire_length_um,157481
-picrite_anc16,bench_cycles,5819
+picrite_anc16,bench_cycles,5809
 picrite_anc16,bench_loop_latency_cycles,11
 picrite_anc16,bench_samples_per_cycle,4
-picrite_anc16,bench_stream_end_ns,5818.9
-picrite_anc16,bench_stream_start_ns,1798.9
-picrite_anc16,cell_area_um2,1483.25
+picrite_anc16,bench_stream_end_ns,5808.9
+picrite_anc16,bench_stream_start_ns,1788.9
+picrite_anc16,cell_area_um2,1513.8
 picrite_anc16,core_area_um2,87217.6
 picrite_anc16,die_area_um2,90261.9
-picrite_anc16,excepted_endpoints,634
+picrite_anc16,excepted_endpoints,622
 picrite_anc16,exceptions,17
-picrite_anc16,hold_slack_ns,0.007491
+picrite_anc16,hold_slack_ns,0.006948
 picrite_anc16,max_delays_ns,1
 picrite_anc16,period_ns,1
-picrite_anc16,power_mw,152.704
-picrite_anc16,setup_slack_ns,0.032707
-picrite_anc16,synth_cells,9724
-picrite_anc16,timed_endpoints,9556
-picrite_anc16,wire_length_um,187597
+picrite_anc16,power_mw,153.029
+picrite_anc16,setup_slack_ns,0.010805
+picrite_anc16,synth_cells,9615
+picrite_anc16,timed_endpoints,9547
+picrite_anc16,wire_length_um,191578

@@ -243,16 +243,90 @@ passes on the final databases. Against release 1.0.2:
      - 425, 425, 424, 90
 
 
-The derivative's layout of the repaired RTL passed every sign-off check
-except three. ``electrical`` failed on two loads of one long net at 322.7
-ps against the SS limit of 320 ps. The slew stage had swapped its driver
-``place2945`` to SLVT (329.4 to 322.7 ps) and has no faster flavour left,
-so the driver needs upsizing and a reroute. ``clocks`` failed on the clock
-pin of ``reg_sel[0]`` at 62.9 ps against 60 ps at TT. It is the one
-register that the tree hung on a trunk net (``clknet_3_7_1_clk_smp_regs``,
-a BUFx12f with sinks over 111 um), and it needs a leaf buffer of its own.
-``record`` failed because the figures are new (setup +8.4 ps against the
-recorded +32.7 ps). Flat timing failed on the same two slews and met setup
-and hold (+8.4 ps at SS, +6.9 ps at FF). These stand in ``signoff/pending``.
-Neither fix was run in this round. The derivative's idle power and summed
-IR checks were not run on this layout.
+Derivative
+----------
+
+The derivative's layout of the repaired RTL (flow of ``b31a34e``) passed
+every sign-off check except three. ``electrical`` failed on two loads of
+one long net at 322.7 ps against the SS limit of 320 ps. The slew stage had
+swapped its driver ``place2945`` to SLVT (329.4 to 322.7 ps) and had no
+faster flavour left. The net runs 153 um up the spine, from the buffer at
+y = 178 um to an adder at y = 331 um. ``clocks`` failed on the clock pin of
+``reg_sel[0]`` at 62.9 ps against 60 ps at TT. It is the one register that
+the tree hung on a trunk net (``clknet_3_7_1_clk_smp_regs``, a BUFx12f
+that also drives six leaf buffers), 77 um from the trunk's driver.
+``record`` failed because the figures were new. Flat timing failed on the
+same two slews.
+
+A new stage on the slew stage's database (``5_5_electrical``,
+``flow/top/eco_electrical.tcl``, set by ``TOP_ECO_ELECTRICAL`` for the
+derivative only) moves each register on a trunk net to the trunk's
+nearest leaf buffer and gives each net still over the 300 ps threshold a
+buffer of the driver's master halfway to its loads. On this database it
+did:
+
+.. code-block:: text
+
+   reg_sel\[0\]$_SDFF_PN0_  69.0 ps at SS on clknet_3_7_1_clk_smp_regs, moved to clknet_leaf_6_clk_smp_regs (21.0 um away)
+   net2944                 322.7 ps at SS, 2 loads, buffer BUFx5_ASAP7_75t_SL at (94.0, 254.7) um
+   net2274                 307.3 ps at SS, 1 loads, buffer BUFx5_ASAP7_75t_SL at (94.2, 220.2) um
+
+The route of the six edited nets took three attempts.
+
+1. The rounds of the ECO 1 route (every other net keeping its wires and
+   losing its guides) ended on 26 markers in round 1 and on the same 26 in
+   round 2. None was on an edited net. All were M2 ``Metal Spacing``
+   between a clock net with the tree's non-default rule (double spacing)
+   and a rail or a neighbour, with gaps of 0.018 and 0.027 um, so none is
+   below the layer's minimum spacing. The same wires had passed sign-off's
+   DRC deck. A last round on the router's whole schedule left the same 26.
+2. Every signal net routed again from a fresh global route, as the ECO
+   stage does, ended clean. But the new wiring added coupling to the scan
+   flop ``u_est_tree.pair_q[3][58]``, whose net runs 107 um to the adder
+   tree. Its capacitance went from 16.7 to 25.8 fF and its slew from 259.4
+   to 391.6 ps, and 344.6 ps in SLVT, so ``electrical`` would fail again.
+3. Kept: the clock nets lose the non-default rule and keep their wires,
+   then only the edited nets are routed. One round, no markers:
+
+   .. code-block:: text
+
+      round 1: 6 nets routed again, 0 router violations
+      rerouted               setup   10.8 ps, hold    0.2 ps
+      net2944                                  worst load slew   82.8 ps at SS
+      electrical_split_03917                   worst load slew   81.3 ps at SS
+
+   The slew swaps after it found no driver over 300 ps. The stage's slacks
+   are those of its own two-corner session, with the flow's 20 ps input
+   hold margin.
+
+The sign-off run of the new layout with ``--record`` passed every check but
+``rebuilt`` (the committed top models were those of the previous layout)
+and the three pending rows, which no longer failed. With the rows removed
+and the new models committed, the run gave ``SIGNOFF PASS``. Flat timing,
+the idle power and the summed IR checks passed, and so did every other own
+check of ``make PRODUCT=picrite_anc16 checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous layout
+     - With the electrical stage
+   * - Setup at SS, func (sign-off)
+     - +8.4 ps
+     - +10.8 ps
+   * - Hold at FF, every mode (sign-off)
+     - +6.9 ps
+     - +6.9 ps
+   * - Worst data slew at SS (sign-off ``electrical``)
+     - 322.7 ps, 2 pins over
+     - 293.3 ps
+   * - Worst clock-pin slew at TT (sign-off ``clocks``)
+     - 62.9 ps, 1 pin over
+     - 38.2 ps
+   * - Placed cells, cell area
+     - 10,965, 1,513.6 um2
+     - 10,967, 1,513.8 um2
+   * - Wire length
+     - 191,570 um
+     - 191,578 um

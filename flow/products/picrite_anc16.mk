@@ -51,3 +51,10 @@ TOP_TILE_CLOCK_GATE_VT := SL
 # paths after routing are the top's own scan shift paths, which ended at
 # the margin of 2 ps.
 TOP_ECO_HOLD_MARGIN := 6
+
+# Electrical repair after the slew stage (flow/top/eco_electrical.tcl). On
+# the routed top of ac1ed62 the tree had hung one register (reg_sel[0]) on
+# a trunk net, 62.9 ps at its clock pin at TT against 60, and one net of
+# 153 um kept two loads at 322.7 ps at SS behind an SLVT driver. The stage
+# routes every signal net again and repeats the slew stage's swaps.
+TOP_ECO_ELECTRICAL := yes

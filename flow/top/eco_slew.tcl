@@ -10,7 +10,8 @@ source $::env(FLOW_DIR)/block_clocks.tcl
 source $::env(FLOW_DIR)/top/hold_swaps.tcl
 source $::env(CLOCK_REPORT)
 set block [ord::get_db_block]
-set report $::env(REPORTS)/5_4_slew.rpt
+set stem $::env(REPORTS)/$::env(SLEW_REPORT)
+set report $stem.rpt
 set threshold $::env(ECO_DATA_SLEW)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -87,8 +88,8 @@ close $out
 
 # Hold after the tile clock balance
 lassign [hold_swap_rounds $report $setup $hold $::env(ECO_SETUP_MARGIN) $hold_margin "hold swap round"] swaps setup hold
-report_clock_arrival $::env(REPORTS)/5_4_slew_arrival.rpt
-report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $::env(REPORTS)/5_4_slew_paths.rpt
-report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $::env(REPORTS)/5_4_slew_paths.rpt
-report_vt_share $::env(REPORTS)/5_4_slew_vt.rpt
+report_clock_arrival ${stem}_arrival.rpt
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 > ${stem}_paths.rpt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> ${stem}_paths.rpt
+report_vt_share ${stem}_vt.rpt
 write_db $::env(STAGE_OUT)
