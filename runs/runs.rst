@@ -388,3 +388,13 @@ records beside this file give the reports behind each row.
      - 0
      - 8,058.7 and 90,261.9 um2
      - top_repairs.rst
+   * - Repaired derivative top, electrical stage on the routed database (6c5c848)
+     - top, derivative
+     - SIGNOFF PASS (``--record``, then with the new models committed), every own check passes
+     - +10.8
+     - 0
+     - +6.9 (flat +6.9)
+     - 0
+     - 0
+     - 90,261.9 um2, 10,967 cells
+     - top_repairs.rst

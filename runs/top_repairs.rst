@@ -258,9 +258,9 @@ that also drives six leaf buffers), 77 um from the trunk's driver.
 ``record`` failed because the figures were new. Flat timing failed on the
 same two slews.
 
-A new stage on the slew stage's database (``5_5_electrical``,
-``flow/top/eco_electrical.tcl``, set by ``TOP_ECO_ELECTRICAL`` for the
-derivative only) moves each register on a trunk net to the trunk's
+A new stage on the slew stage's database (``5_5_electrical`` in
+``flow/top/eco_electrical.tcl``, commit ``6c5c848``, set by
+``TOP_ECO_ELECTRICAL`` for the derivative only) moves each register on a trunk net to the trunk's
 nearest leaf buffer and gives each net still over the 300 ps threshold a
 buffer of the driver's master halfway to its loads. On this database it
 did:

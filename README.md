@@ -33,14 +33,14 @@ those of the releases. Both tops were laid out again from the repaired RTL.
   to `runs/signoff.csv`), every own check of `make checks` passes on the
   final databases, the summed IR check passes, and `make handoff` gathered
   23 files with a manifest.
-* Sixteen carriers (`anc_tile2`, `picrite_anc16`): the tile gives SIGNOFF
-  PASS (29 passed). The new top layout is **not signed off**. Its sign-off
-  run fails `electrical` (two loads of one net at 322.7 ps against the SS
-  slew limit of 320 ps), `clocks` (one register clock pin at 62.9 ps
-  against 60 ps at TT) and `record` (its figures are new). The own flat
-  timing check fails on the same two pins. Each stands in
-  `signoff/pending` with its cause. The idle power and summed IR checks
-  were not run on this layout.
+* Sixteen carriers (`anc_tile2`, `picrite_anc16`): both levels give
+  SIGNOFF PASS (`anc_tile2` 29 passed, `picrite_anc16` 31 passed after a
+  run with `record` writing the new figures). The first layout of the
+  repaired top missed one data slew and one clock-pin slew. A late stage
+  of the derivative's flow (`5_5_electrical`) mended both on the routed
+  database. Every own check of `make PRODUCT=picrite_anc16 checks` and the
+  summed IR check pass, and `make PRODUCT=picrite_anc16 handoff` gathered
+  25 files with a manifest.
 * Releases 1.0.2 and 1.1.1 stay commit `c876bac`, signed off as described
   under Release below. They have the RTL from before the repairs, so faults
   T1 to T5 are in them.
@@ -51,8 +51,9 @@ those of the releases. Both tops were laid out again from the repaired RTL.
   release 1.0.2's routed top and did not close (see Functional ECO 1 below).
 
 The figures below come from the development build, made stage by stage
-with the flow of commit `b31a34e` (not from one `make signoff` in a fresh
-clone), and from the sign-off runs on it. No release was made of them.
+(not from one `make signoff` in a fresh clone), with the flow of commit
+`b31a34e` for the eight-carrier design and of commit `6c5c848` for the
+derivative, and from the sign-off runs on it. No release was made of them.
 
 ### Eight carriers after the top repairs
 
@@ -106,9 +107,12 @@ builds and signs it off in `build/sixteen`.
 <img src="runs/picrite_anc16_final.png" alt="routed derivative top: eight two-notch tiles beside the spine" height="330">
 
 The routed derivative top after the top repairs (166.3 x 542.7 um,
-development run of commit `b31a34e`).
+development run of commit `6c5c848`).
 
-The repaired top's layout is not signed off (see Status). Its figures, from
+Both levels are signed off (see Status). The electrical stage takes the
+tree's double-spacing rule off the clock nets, which keep the wires routed
+under it, so that the router can route the six nets that the stage edits
+beside them (`runs/top_repairs.rst`, section Derivative). The figures, from
 the same development build:
 
 | Target | Limit | Measured | Level, run |
@@ -117,16 +121,17 @@ the same development build:
 | Loop latency | at most 14 cycles | 11 | bench, latency run |
 | Setup, every mode, SS | met | +21.9 ps (func), shift +9,021.9 | tile, sign-off |
 | Hold, every mode, SS and FF | met | +14.0 ps (FF), SS +24.9 | tile, sign-off |
-| Setup, every mode, SS | met | +8.4 ps (func), shift +284.5, tiles_off +8.4 | top, sign-off |
+| Setup, every mode, SS | met | +10.8 ps (func), shift +285.5, tiles_off +10.8 | top, sign-off |
 | Hold, every mode, SS and FF | met | +6.9 ps (FF, every mode), SS +25.8 | top, sign-off |
-| Slew and capacitance | Liberty limits | **open**: two pins at 322.7 ps against 320 ps at SS | top, sign-off `electrical` |
-| Clock-pin slew at TT | at most 60 ps | **open**: 62.9 ps at `reg_sel[0]` (1 of 1,369 pins) | top, sign-off `clocks` |
-| Flat timing, both levels' netlists and SPEF | met in every mode | setup +8.4 ps at SS, hold +6.9 ps at FF, tiles inside +14.0 ps; **open**: the same two pins over the slew limit | `make PRODUCT=picrite_anc16 check-flat-timing` |
-| SLVT share | at most 25% | tile 18.3%, top 10.1% | `check-vt-share` |
+| Slew and capacitance | Liberty limits | no pin over, worst slew 293.3 ps at SS | top, sign-off `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 38.2 ps worst (0 of 1,369 pins over) | top, sign-off `clocks` |
+| Flat timing, both levels' netlists and SPEF | met in every mode | setup +10.8 ps at SS, hold +6.9 ps at FF, tiles inside +14.0 ps, no slew miss | `make PRODUCT=picrite_anc16 check-flat-timing` |
+| SLVT share | at most 25% | tile 18.7%, top 9.9% | `check-vt-share` |
 | Static IR, tile share | 0.5% at workload power | VDD 0.30%, VSS 0.29% | tile, sign-off |
 | Static IR, top share | 1.9% at workload power | VDD_NB 0.69%, VDD_AON 0.74%, VSS 1.08% | top, sign-off |
 | Block power, workload | | 153.0 mW at TT (8 x 17.7 mW tiles) | top, sign-off |
-| Idle power, summed IR | 15%, 3% | not run on this layout | |
+| Static IR, both levels at 1.25x workload | 3% | VDD_NB 1.24%, VDD_AON 0.93%, VSS 1.72% | `check-ir-sum` |
+| Idle power | at most 15% of full load | 10.70% (17.91 of 167.33 mW) | `check-idle-power` |
 | Isolation, UPF, four-state top and reset | pass | passed | own checks |
 | Scan shift through every chain | at most 600 flops a chain | 4 tile chains of 502 and 503, top chains of 426, 426, 425 and 90 | `check-scan-shift` |
 | MBIST, power cycle, bench on the final netlist | pass | passed (22 of 22) | sign-off gatesim |
