@@ -331,7 +331,7 @@ counting the latency in its own budget.
      - 1000 max delay, no hold
 
 The budgets are those of ``constraints/picrite_anc.sdc`` at commit
-``30690c3``, as the top's sign-off run read them
+``ac1ed62``, as the top's sign-off run read them
 (``timing/<mode>/<corner>/effective.sdc`` in
 ``build/signoff_picrite_anc``). Outside shift the scan ports carry nothing.
 ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and paths

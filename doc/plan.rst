@@ -761,8 +761,9 @@ routed database is then only checked against the same window. A later
 stage moves any driver whose net reaches a load above 300 ps to a faster
 flavour. The last one moves each register that the tree left on a trunk
 net to the trunk's nearest leaf buffer and splits a net still over 300 ps
-with a buffer halfway to its loads. It then routes every signal net again
-and repeats the swaps on the new wiring.
+with a buffer halfway to its loads. It then takes the tree's
+double-spacing rule off the clock nets, which keep their wires, routes only
+the nets that it edited, and repeats the swaps on the new wiring.
 
 Register copies. Two static fanouts grow with the derivative and are split
 in its RTL. Notch 1 gets its own copy of the LO delay register, loaded by
